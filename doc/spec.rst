@@ -1,0 +1,321 @@
+.. ======================================================================
+.. spec.rst  Mummichog-EQ block specification
+.. ======================================================================
+
+==============================
+Mummichog-EQ specification
+==============================
+
+1. Design
+=========
+
+Mummichog-EQ is a burst trellis equalizer and soft demapper for QPSK. Bursts
+of a configured length N (4 to 512 symbols) enter at one symbol per cycle. A
+forward add-compare-select (ACS) array runs over each burst as it arrives and
+stores each symbol's sample and forward state metrics in one of two SRAM
+banks. While the next burst fills the other bank, a backward ACS array reads
+the stored burst in reverse order, and the LLR combiner joins forward metrics,
+branch metrics and backward metrics into two 6-bit min-sum LLRs per symbol.
+
+The block is one flat hard macro, ``mummichog_eq``, on IHP SG13G2, closed at
+115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C). Ports, packets and
+registers are given in the Mummichog-EQ interface document.
+
+2. Clock, reset and modes
+=========================
+
+The block has one clock, ``clk``. The modes below are defined.
+
+==========  ===========  ============  ==========  ===========================
+Mode        ``scan_en``  ``test_mode``  Period      Use
+==========  ===========  ============  ==========  ===========================
+``func``    0            0             8.70 ns     normal operation
+``shift``   1            1             40.0 ns     scan shift at 25 MHz
+==========  ===========  ============  ==========  ===========================
+
+Setup uncertainty is 260 ps and hold uncertainty 50 ps in both modes.
+
+``rst_n`` is asserted asynchronously and released through a two-flop reset
+synchronizer (``eq_reset_sync``). In ``test_mode`` the synchronizer is
+bypassed, so scan controls every reset pin. The minimum reset pulse is two
+clock cycles: the synchronizer needs one edge to load its first stage, and
+every other register is cleared asynchronously.
+
+3. Parameters
+=============
+
+``BM_W`` sets the branch-metric width and is the only sizing parameter. It may
+be 6, 7 or 8. The other widths follow from it.
+
+==============================  =========  ===================================
+Quantity                        Width      Rule
+==============================  =========  ===================================
+sample and centroid, I and Q    6          signed, fixed
+difference                      BM_W - 2   signed, saturated
+branch metric                   BM_W       unsigned, saturated
+state metric                    BM_W + 3   wraparound, modulo compare
+relative metric in combiner     BM_W + 3   signed
+branch sum in combiner          BM_W + 5   signed, exact
+LLR                             6          signed, saturated to +/-31
+==============================  =========  ===================================
+
+BMMAX is 2^BM_W - 1, the largest branch metric, and SM_W is BM_W + 3.
+
+4. Trellis
+==========
+
+A QPSK symbol s is 2 bits: bit 0 is the I bit and bit 1 is the Q bit. The
+state after symbol k is ``4*s[k-1] + s[k]``. A branch is named by three
+symbols (a, c, d) = (s[k-2], s[k-1], s[k]) and has index ``j = 16a + 4c + d``.
+It leaves state ``4a + c`` and enters state ``4c + d``. The predecessors of
+state ``4c + d`` are therefore ``c``, ``c + 4``, ``c + 8`` and ``c + 12``, and
+the successors of state ``4a + c`` are ``4c`` to ``4c + 3``.
+
+5. Arithmetic
+=============
+
+Every value below is defined bit for bit. The reference model
+(``model/mummichog_eq_model.py``) implements exactly this section, and the RTL
+is bit-exact to it.
+
+5.1 Centroids
+-------------
+
+A centroid set is a 768-bit vector holding 64 centroids. Centroid j occupies
+bits 12j+11 down to 12j: the I value in bits 12j+5:12j and the Q value in
+bits 12j+11:12j+6, both 6-bit two's complement.
+
+5.2 Input samples
+-----------------
+
+The 8-bit input value v (I or Q) becomes the 6-bit sample
+``x = sat6(v >>> SHIFT)``, where ``>>>`` is an arithmetic right shift
+(truncation towards minus infinity) and ``sat6`` clamps to -32 to +31.
+
+5.3 Branch metrics
+------------------
+
+For symbol k with sample (xI, xQ) and branch j with centroid (cI, cQ):
+
+- ``dI = satD(xI - cI)`` and ``dQ = satD(xQ - cQ)``, where ``satD`` clamps to
+  the signed range of BM_W - 2 bits (-16 to +15 at BM_W = 7).
+- ``BM_k(j) = min(dI*dI + dQ*dQ, BMMAX)``.
+
+If symbol k is a known symbol with value t, every branch whose d differs from
+t gets ``BM_k(j) = BMMAX`` instead. The known symbols are symbol 0 (HEAD0),
+symbol 1 (HEAD1), symbol N-2 (TAIL0) and symbol N-1 (TAIL1). The forcing
+uses the burst's own captured KNOWN value in both passes.
+
+5.4 Forward metrics
+-------------------
+
+alpha[k][s] is the forward metric of state s after symbol k. Arithmetic is
+modulo 2^SM_W.
+
+- ``alpha[-1][s] = 0`` for every s.
+- For k = 0 to N-1: ``alpha[k][4c+d] = min over a of
+  (alpha[k-1][4a+c] + BM_k(16a+4c+d))``.
+- After the step for k = 1, alpha[1] is replaced by the head load: 0 for
+  state ``4*HEAD0 + HEAD1`` and ``2*BMMAX`` for every other state.
+
+The minimum uses the modulo compare: x is below y when the SM_W-bit
+difference ``x - y`` is negative as a signed number. Ties go to the
+lowest-numbered predecessor (lowest a). The head load pins the known state:
+without it, saturated branch metrics could leave the four candidates of the
+first data symbol tied.
+
+5.5 Backward metrics
+--------------------
+
+beta[k][s] is the backward metric of state s after symbol k.
+
+- ``beta[N-1]`` is the tail load: 0 for state ``4*TAIL0 + TAIL1`` and
+  ``2*BMMAX`` for every other state.
+- For k = N-1 down to 1: ``beta[k-1][4a+c] = min over d of
+  (beta[k][4c+d] + BM_k(16a+4c+d))``, with the same modulo compare. Ties go
+  to the lowest-numbered successor (lowest d).
+
+5.6 Spread
+----------
+
+Any state reaches any other in two steps, so after two steps the spread of
+one array's metrics is at most ``2*BMMAX``. The loads have a spread of
+``2*BMMAX``, and one step after a load the spread is at most ``3*BMMAX``
+(381 at BM_W = 7). This is below 2^(SM_W-1) (512 at BM_W = 7) for every
+allowed BM_W, so the modulo compare is exact.
+
+5.7 LLRs
+--------
+
+For symbol k (0 to N-1) the combiner uses alpha[k-1], BM_k and beta[k].
+
+- ``A[s] = signed(alpha[k-1][s] - alpha[k-1][0])`` and
+  ``B[s] = signed(beta[k][s] - beta[k][0])``, each difference taken modulo
+  2^SM_W and read as a signed SM_W-bit number.
+- For each branch j = (a, c, d): ``M(j) = A[4a+c] + BM_k(j) + B[4c+d]``,
+  an exact sum of BM_W + 5 bits.
+- ``LLR_I = sat31(min of M(j) with d bit 0 = 1  -  min of M(j) with d bit 0 = 0)``.
+- ``LLR_Q = sat31(min of M(j) with d bit 1 = 1  -  min of M(j) with d bit 1 = 0)``.
+
+``sat31`` clamps to -31 to +31.
+
+6. Pipeline
+===========
+
+6.1 Forward path
+----------------
+
+The forward path takes one symbol per cycle. Cycle numbers count rising edges
+of ``clk`` from the edge at which a symbol is accepted (edge 0).
+
+=======  ===================================================================
+Edge     Register loaded
+=======  ===================================================================
+0        input register (raw beat)
+1        sample register (shifted and saturated sample, known-symbol flags)
+2        forward BM registers ``u_bmu_fwd`` (BM_k)
+3        forward state metrics ``u_acs_fwd`` (alpha[k]); SRAM write of word k
+=======  ===================================================================
+
+Word k of the bank receives the sample of symbol k and alpha[k-1], which is
+in the state-metric registers while BM_k is in the BM registers.
+
+6.2 Backward path
+-----------------
+
+The backward path reads word N-1 down to word 0, one word per cycle while the
+output FIFO has room. Edge 0 is the edge at which the read address of word k
+is presented to the SRAM.
+
+=======  ===================================================================
+Edge     Register loaded
+=======  ===================================================================
+0        SRAM read of word k
+1        capture registers beside the macros (sample, alpha[k-1])
+2        backward BM registers ``u_bmu_bwd`` (BM_k); alpha delay line
+3        backward state metrics ``u_acs_bwd`` (beta[k-1]); combiner stage 1
+3 to 7   LLR combiner stages 1 to 5
+8        output FIFO
+=======  ===================================================================
+
+The combiner's first stage takes BM_k and the backward state metrics
+(beta[k]) in the same cycle, and alpha[k-1] from a delay line of the BMU's
+depth. One parameter sets both depths.
+
+6.3 Latency
+-----------
+
+The budget from the handshake of a burst's last symbol to the handshake of
+its last LLR, with the output always ready, is as follows.
+
+=============================================  ==========
+Step                                           Cycles
+=============================================  ==========
+input, sample and BM registers, SRAM write     3
+first read after the write                     1
+reverse read of N words                        N
+capture, BM, combiner and FIFO                 8
+output register                                1
+**total**                                      **N + 13**
+=============================================  ==========
+
+The requirement is N + 24. The 11 cycles of margin absorb the hold-off rule of
+section 8.3.
+
+7. Memories
+===========
+
+7.1 Macros
+----------
+
+The block holds seven SRAM macros of the kit. Each sits behind a wrapper that
+ties ``A_DLY`` to 1 and the BIST inputs to 0.
+
+=======================================  ===================================  ==================================
+Instance                                 Macro                                Use
+=======================================  ===================================  ==================================
+``u_cstore.u_sram.u_macro``              ``RM_IHPSG13_1P_64x64_c2_bm_bist``   four centroid sets, 12 words each
+``u_buf.u_bank_a0.u_macro`` to ``a2``    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  bank A, one 192-bit word a symbol
+``u_buf.u_bank_b0.u_macro`` to ``b2``    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  bank B, as bank A
+=======================================  ===================================  ==================================
+
+7.2 Bank word
+-------------
+
+A bank word is 192 bits across three macros (macro 0 holds bits 63:0). Bits
+below are for BM_W = 7; the fields move with SM_W.
+
+=================  ===========================================================
+Bits               Field
+=================  ===========================================================
+16*SM_W-1:0        alpha[k-1], state s in bits SM_W*s+SM_W-1:SM_W*s
+16*SM_W+5:16*SM_W  sample I
+16*SM_W+11:..+6    sample Q
+191:16*SM_W+12     unused, masked off at write
+=================  ===========================================================
+
+7.3 Centroid word
+-----------------
+
+Set s occupies addresses 16s to 16s+11. Word w holds bits 64w+63 down to 64w
+of the set's 768-bit vector. A configuration write goes into one 16-bit lane
+through the bit mask.
+
+8. Centroid handling and hold-off
+=================================
+
+8.1 Set load and copy
+---------------------
+
+``u_bmu_fwd`` holds one centroid set in registers, and ``u_bmu_bwd`` holds the
+set of the burst that it is working on. At the hand-off of a burst, once
+``u_bmu_fwd`` has formed the burst's last branch metrics and ``u_bmu_bwd`` is
+done with the burst before, all 768 bits are copied from ``u_bmu_fwd`` to
+``u_bmu_bwd`` in one cycle. The store therefore serves one load of 12 reads per
+burst, and ``u_bmu_bwd`` never reads it.
+
+``u_bmu_fwd``'s set becomes stale when the SET field changes or a centroid
+write falls into the set that it holds or is loading. A stale set is reloaded,
+but never while a burst's copy is still pending: from a burst's first symbol
+until its copy, the stale mark is only recorded, and the load starts after the
+copy. The first word of a load may be written in the same cycle as the copy.
+
+8.2 Store arbitration
+---------------------
+
+Configuration writes and load reads share the SRAM's one port. A write always
+wins, and the load waits. A write into the set being loaded restarts the load.
+
+8.3 Hold-off
+------------
+
+The first symbol of a burst is held off until the forward set is current, a
+bank is free, and the backward work left on earlier bursts lets this burst
+meet N + 24 (interface document, section 6.1). The third rule counts the
+words that the backward pass has still to read, R, and admits the first
+symbol when R is small enough that this burst's reverse read can start no
+later than it would after its own last symbol. Bursts of equal length are
+therefore never delayed by it.
+
+9. Floorplan
+============
+
+The outline is a rectangle of about 1.6:1 at 52% utilization, counted as
+standard-cell area (no fill, decap or tap) plus macro area over the core
+area. It is derived from the first synthesis and fixed at RTL freeze.
+
+The monitor keep-out is a square of 7% of the core area, centred 30% of the
+core width from the west core edge and 35% of the core height from the south
+core edge. It holds no rows, cells, or Metal1 to Metal5 shapes. Only TopMetal1
+crosses it.
+
+Sample and configuration ports are on the west edge, LLR ports on the east
+edge, and clock, reset, scan and status ports on the north edge.
+
+10. Scan and test
+=================
+
+Every register except the two reset synchronizer stages is a scan register,
+in 8 chains stitched by location and balanced to within one register. Clock
+gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. The SRAMs are
+not in the chains.
