@@ -23,7 +23,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short_bursts",
+      "+test=long_short",
+      "+test=centroid_writes",
+      "+test=config_changes",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=late_select",
+      "+test=copy_pending",
+      "+test=known_pinning",
+      "+test=reset_mid",
+      "+test=reset_random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mummichog_eq_model.py",

@@ -240,8 +240,12 @@ rules 2 and 3.
 
 With ``m_axis_tready`` high from the first symbol of a burst until its last
 LLR, the last LLR (symbol 0) is handed over at most N + 24 cycles after the
-handshake of the burst's last input beat. For an early end the count starts
-at the handshake of the beat with ``s_axis_tlast``.
+handshake of the burst's last input beat. After an early end the block holds
+``s_axis_tready`` low from the beat with ``s_axis_tlast`` until the last
+filler symbol has been made (and through any hold-off of the burst that is
+still pending). For an early end the count therefore starts at the first
+rising edge after the ``s_axis_tlast`` handshake at which ``s_axis_tready`` is
+high.
 
 6.4 Resource conflicts
 ----------------------

@@ -26,12 +26,12 @@ registers are given in the Mummichog-EQ interface document.
 
 The block has one clock, ``clk``. The modes below are defined.
 
-==========  ===========  ============  ==========  ===========================
+==========  ===========  =============  ==========  ===========================
 Mode        ``scan_en``  ``test_mode``  Period      Use
-==========  ===========  ============  ==========  ===========================
-``func``    0            0             8.70 ns     normal operation
-``shift``   1            1             40.0 ns     scan shift at 25 MHz
-==========  ===========  ============  ==========  ===========================
+==========  ===========  =============  ==========  ===========================
+``func``    0            0              8.70 ns     normal operation
+``shift``   1            1              40.0 ns     scan shift at 25 MHz
+==========  ===========  =============  ==========  ===========================
 
 Setup uncertainty is 260 ps and hold uncertainty 50 ps in both modes.
 
@@ -165,62 +165,104 @@ For symbol k (0 to N-1) the combiner uses alpha[k-1], BM_k and beta[k].
 6.1 Forward path
 ----------------
 
-The forward path takes one symbol per cycle. Cycle numbers count rising edges
-of ``clk`` from the edge at which a symbol is accepted (edge 0).
+The forward path takes one symbol per cycle and never stalls once a symbol
+has left the input register. Cycle numbers count rising edges of ``clk`` from
+the edge at which a symbol is accepted (edge 0).
 
 =======  ===================================================================
 Edge     Register loaded
 =======  ===================================================================
 0        input register (raw beat)
-1        sample register (shifted and saturated sample, known-symbol flags)
-2        forward BM registers ``u_bmu_fwd`` (BM_k)
-3        forward state metrics ``u_acs_fwd`` (alpha[k]); SRAM write of word k
+1        sample register (shifted and saturated sample, symbol index,
+         known-symbol flags, bank); for symbol 0 also the burst's
+         descriptor and the bank allocation
+2        forward BM registers ``u_bmu_fwd`` (BM_k); bank write registers
+         (index, sample, write enables); for symbol 0 the forward state
+         metrics are cleared
+3        forward state metrics ``u_acs_fwd`` (alpha[k], or the head load for
+         k = 1); SRAM write of word k; after word N-1 the bank is complete
 =======  ===================================================================
 
 Word k of the bank receives the sample of symbol k and alpha[k-1], which is
-in the state-metric registers while BM_k is in the BM registers.
+in the state-metric registers while BM_k is in the BM registers. Filler
+symbols of an early end enter at edge 1, one per cycle, as if they had been
+accepted at edge 0 of their cycle.
+
+A first symbol that cannot move on at edge 1 stays in the input register,
+and the next beat is held (section 8.3). Edge 1 of such a symbol is the edge
+at which it leaves the input register.
 
 6.2 Backward path
 -----------------
 
-The backward path reads word N-1 down to word 0, one word per cycle while the
-output FIFO has room. Edge 0 is the edge at which the read address of word k
-is presented to the SRAM.
+The backward path reads word N-1 down to word 0, one word per cycle. A read
+is issued at an edge when the bank is complete and the output FIFO's
+registered almost-full flag is low. The first read of a burst is therefore
+issued no earlier than edge 4 of its last symbol, and no earlier than the
+edge after the read of word 0 of the burst before. Edge 0 below is the edge
+at which the read of word k is issued.
 
 =======  ===================================================================
 Edge     Register loaded
 =======  ===================================================================
-0        SRAM read of word k
-1        capture registers beside the macros (sample, alpha[k-1])
-2        backward BM registers ``u_bmu_bwd`` (BM_k); alpha delay line
+0        SRAM read of word k; read stage registers (index, flags, bank)
+1        capture registers beside each macro of the bank (sample,
+         alpha[k-1]); for word N-1 the centroids are copied from
+         ``u_bmu_fwd`` to ``u_bmu_bwd``
+2        backward BM registers ``u_bmu_bwd`` (BM_k); alpha delay register;
+         for word N-1 the backward state metrics take the tail load
 3        backward state metrics ``u_acs_bwd`` (beta[k-1]); combiner stage 1
 3 to 7   LLR combiner stages 1 to 5
 8        output FIFO
+9        output register (``m_axis_*``), handed over at edge 10 or later
 =======  ===================================================================
 
 The combiner's first stage takes BM_k and the backward state metrics
-(beta[k]) in the same cycle, and alpha[k-1] from a delay line of the BMU's
-depth. One parameter sets both depths.
+(beta[k]) in the same cycle, and alpha[k-1] from a delay register of the
+BMU's depth (one stage). The capture registers are kept per bank, and the
+bank is selected after them, so the macros' read data meet no logic before
+a register.
+
+The copy at edge 1 of word N-1 falls after the last backward branch metrics
+of the burst before (edge 2 of its word 0 is no later) and before this
+burst's first ones. The tail load at edge 2 of word N-1 replaces the step of
+the burst before's symbol 0, whose result is never used.
+
+The output FIFO holds 16 beats and raises its almost-full flag, one edge
+later, when it holds 7 or more. A read issued at edge r enters the FIFO at
+edge r+8, so at most 10 reads are in flight when the flag takes effect, and
+the FIFO never holds more than 6 + 10 beats. ``m_axis_tready`` reaches only
+the output register's clock gate, its valid flag and the FIFO read pointer.
 
 6.3 Latency
 -----------
 
-The budget from the handshake of a burst's last symbol to the handshake of
-its last LLR, with the output always ready, is as follows.
+With the output always ready and the backward side free, a burst whose last
+symbol is accepted at edge t moves as follows.
 
-=============================================  ==========
-Step                                           Cycles
-=============================================  ==========
-input, sample and BM registers, SRAM write     3
-first read after the write                     1
-reverse read of N words                        N
-capture, BM, combiner and FIFO                 8
-output register                                1
-**total**                                      **N + 13**
-=============================================  ==========
+=============  ================================================================
+Edge           Event
+=============  ================================================================
+t              handshake of the last symbol (symbol N-1)
+t+3            write of word N-1
+t+4            read of word N-1
+t+N+3          read of word 0
+t+N+11         LLR of symbol 0 written into the output FIFO
+t+N+12         LLR of symbol 0 in the output register
+t+N+13         handshake of the last LLR
+=============  ================================================================
 
-The requirement is N + 24. The 11 cycles of margin absorb the hold-off rule of
-section 8.3.
+The requirement is N + 24. The 11 cycles of margin absorb the hold-off rule
+of section 8.3, which may start a burst's reverse read up to 11 cycles after
+edge t+4.
+
+After an early end on beat m, N-1-m filler symbols follow the beat with
+``s_axis_tlast`` at one per cycle, and ``s_axis_tready`` stays low until the
+edge after the last filler has entered the sample register. The latency
+count starts at that edge, two edges after the last filler would have been
+accepted. The last LLR therefore leaves N + 11 cycles after it when the
+backward side is free, and within N + 22 cycles with the delay that rule 3
+of section 8.3 allows.
 
 7. Memories
 ===========
@@ -289,13 +331,51 @@ wins, and the load waits. A write into the set being loaded restarts the load.
 8.3 Hold-off
 ------------
 
-The first symbol of a burst is held off until the forward set is current, a
-bank is free, and the backward work left on earlier bursts lets this burst
-meet N + 24 (interface document, section 6.1). The third rule counts the
-words that the backward pass has still to read, R, and admits the first
-symbol when R is small enough that this burst's reverse read can start no
-later than it would after its own last symbol. Bursts of equal length are
-therefore never delayed by it.
+A first symbol may leave the input register at edge e when all of the
+following hold in the cycle before edge e:
+
+1. ``u_bmu_fwd``'s set is current, or the read of its last word is issued in
+   that cycle, and no centroid write is made in that cycle.
+2. The bank next in turn is free: the read of word 0 of the burst that last
+   used it has been issued at an earlier edge.
+3. R <= N + 11, where N is the new burst's length and R is the number of
+   words of accepted bursts that the backward pass has still to read. R
+   grows by N when a first symbol leaves the input register and falls by one
+   at every read.
+4. No configuration beat is in the input register, because its write lands
+   only at that edge.
+
+``s_axis_tready`` is a register, so the block decides one cycle ahead whether
+to take a beat. While the next beat may be a first symbol (after a packet's
+last beat, or with the input register empty between packets), the ready for
+the next edge is given only if the conditions above already hold. Otherwise
+the ready falls for one cycle. A first symbol that arrives while they do not
+hold waits in the input register, and the second symbol is held.
+
+The ready also falls at the edge after a beat that ends a burst early, and
+stays low while the fillers are made and while a first symbol with
+``s_axis_tlast`` waits in the input register. Such a beat is decoded from
+``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tuser`` in the cycle of its
+handshake. This is the only path from an input port that does not end at the
+input register.
+
+Rule 3 bounds the latency as follows. Because of rule 2 only one earlier
+burst can still hold words when the first symbol leaves at edge e. Its last
+symbol came no later than edge e-2, so its reads start no later than edge
+e+2 and its R words are read by edge e+R+1. The new burst's last symbol
+comes no earlier than edge e+N-2, so its own reverse read is due at edge
+e+N+2 or later. With R <= N + 11 the reverse read starts at most 11 cycles
+late, which the margin of section 6.3 covers. With bursts of equal length R
+never exceeds N, so rule 3 never delays them.
+
+A set load reads 12 words. When the set is stale and a burst is waiting for
+its copy, the load's first read is issued at the same edge as that burst's
+first reverse read, so its first word is written at the copy edge. With a
+CTRL packet at the start of 16 guard cycles, the last word is written at edge
+t+16 of the previous burst's last symbol, and the next first symbol (edge
+t+17) moves on without a hold. A set change whose last beat is accepted at
+edge p starts the load at edge p+2, and the first symbol leaves the input
+register at edge p+14.
 
 9. Floorplan
 ============

@@ -1,0 +1,124 @@
+.. ======================================================================
+.. design_review.rst  Review findings of the Mummichog-EQ plan
+.. ======================================================================
+
+==============================
+Mummichog-EQ design review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any RTL was written,
+and again in a second pass on the set handling and the known symbols. Each
+finding below was worked through as a concrete case. The table gives the
+failing case, its severity, the fix that the specification adopted (or the
+reason for none) and the bench run or flow run that covers it. Bench runs are
+named by their plusargs, as listed in the Mummichog-EQ verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - The combiner took alpha[k-1] straight from the capture registers while
+       BM_k is formed one cycle later, so every symbol was joined with the
+       metrics of a later one.
+     - A delay line of the BMU's depth carries alpha[k-1] to the combiner,
+       and one parameter sets both depths (specification, section 6.2).
+     - every run: each LLR is compared with the model
+   * - R2
+     - high
+     - Both BMUs loaded 12 words from the one-port centroid SRAM per burst.
+       With N = 4 and 16 guard cycles, 24 reads had 20 cycles, so the input
+       stalled at every burst for N up to 7.
+     - ``u_bmu_bwd`` takes all 768 bits from ``u_bmu_fwd`` in one cycle at
+       the hand-off, so the store serves 12 reads per burst for any N
+       (specification, section 8.1).
+     - ``test=short_bursts``
+   * - R3
+     - high
+     - A 32-symbol burst after a 512-symbol burst was accepted at once and
+       waited for the long backward pass, so its last LLR left about 508
+       cycles after its last symbol against a bound of 56.
+     - Hold-off rule 3 admits a first symbol only when the backward work
+       left lets the burst meet N + 24, and never delays equal lengths
+       (specification, section 8.3).
+     - ``test=long_short``
+   * - R4
+     - high
+     - After reset ``u_bmu_fwd`` loaded set 0 before set 0 was written. The
+       writes did not change the selection, so the first burst used
+       unwritten centroids. A write into the loaded set between bursts did
+       the same.
+     - A write into the set that ``u_bmu_fwd`` holds or is loading, or a
+       change of selection, marks the set stale and forces a reload before
+       the next first symbol (specification, section 8.1).
+     - ``test=centroid_writes``
+   * - R5
+     - high
+     - A configuration packet between bursts changed N, the tail symbols and
+       the set while an accepted burst still waited for its backward pass,
+       which was then read with the new values.
+     - CTRL and KNOWN are captured into a descriptor at the first symbol,
+       which travels with the bank (interface document, section 2.3).
+     - ``test=backpressure`` and ``test=config_changes``
+   * - R6
+     - medium
+     - A set selection in the last guard cycle started a 12-read reload after
+       it and held the next burst about 12 cycles.
+     - The interface document states that a set change must end 14 cycles
+       before the first symbol for full rate, and bounds the hold-off
+       otherwise (section 6.1).
+     - ``test=late_select``
+   * - R7
+     - medium
+     - The unit estimates were too low. The placed count at ``BM_W`` = 7 is
+       about 37,000 to 44,000 cells, so the core derived from 0.70 mm2 of
+       cells is too small.
+     - The first synthesis counts the cells, ``BM_W`` is set nearest 32,000
+       placed cells, and the core is derived again from the measured area.
+     - first synthesis and placement (run records)
+   * - R8
+     - medium
+     - The plan quoted 0.85 ns of SRAM input hold. The slow Liberty asks 1.05
+       to 1.11 ns on data and bit-mask pins, about 550 inputs of repair.
+     - Both figures are kept. The flow chooses later macro clocks or delay
+       cells from placed timing.
+     - first full run, hold at both corners
+   * - S1
+     - high
+     - With the output stalled, burst B waits complete in bank B for its
+       centroid copy while A drains. A configuration packet selects another
+       set, ``u_bmu_fwd`` reloads, and the copy later hands the new set to
+       B. A rewrite of B's set does the same.
+     - From a burst's first symbol until its copy, a stale set is only
+       marked, and the reload starts after the copy (specification,
+       section 8.1).
+     - ``test=copy_pending``
+   * - S2
+     - high
+     - Bursts that alternate sets with 16 guard cycles: the reload starts
+       only after the copy and takes 14 cycles, so each first symbol was
+       held one or two cycles.
+     - The load reads start so that the first word is written in the cycle
+       of the copy, and ``s_axis_tready`` rises ahead of the load's end by
+       the input-stage delay (specification, sections 6 and 8.1).
+     - ``test=workload`` changes the set at every burst, and its stall
+       figure is a sign-off goal
+   * - S3
+     - medium
+     - A known symbol's branches were forced to the largest metric, but a
+       noisy sample can saturate the true branch too. All candidates of the
+       first data symbol then tie, and its LLR can follow a wrong previous
+       symbol.
+     - At the end of the head and at the start of the backward pass the
+       metrics are loaded with 0 for the known state and ``2*BMMAX`` for
+       the others (specification, sections 5.4 and 5.5).
+     - ``test=known_pinning``
