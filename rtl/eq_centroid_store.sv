@@ -126,9 +126,11 @@ module eq_centroid_store (
   assign sram_enable  = wr_valid || read_issue;
   assign sram_address = wr_valid ? wr_address : {read_set, read_word};
 
-  always_comb begin
-    sram_mask = '0;
-    sram_mask[16*wr_lane +: 16] = 16'hFFFF;
+  // The lane mask is decoded with constant selects. Yosys reads a write
+  // through a variable part-select as a shift by a negative offset, which
+  // simulates in Verilator as lane 0 for every lane.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_mask
+    assign sram_mask[16*lane +: 16] = {16{wr_lane == 2'(lane)}};
   end
 
   eq_sram_64x64 u_sram (
