@@ -219,9 +219,13 @@ take the first symbol and hold the second) until all of the following hold:
    that last used it.
 3. The backward work left on earlier bursts is short enough for this burst to
    meet its latency bound (section 6.3).
+4. The last beat of a configuration packet has been written, which takes one
+   cycle. A first symbol that follows a configuration packet without a gap is
+   therefore held for one cycle.
 
-With bursts of one length, 16 or more idle cycles after each burst, and the
-output always ready, no burst is held off. This holds when a configuration
+With bursts of one length, 16 or more idle cycles after each burst, at least
+one idle cycle after each configuration packet, and the output always ready,
+no burst is held off. This holds when a configuration
 packet that changes the set or writes centroids of the current set ends at
 least 14 cycles before the next burst's first symbol. A later packet holds the
 first symbol until the set is loaded again, which takes at most 16 cycles

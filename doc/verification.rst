@@ -38,7 +38,8 @@ and extreme centroids and noise-free samples.
 =========
 
 The bench applies the checks below in every run. Timing windows are only as
-tight as the Mummichog-EQ interface document promises.
+tight as the Mummichog-EQ interface document promises, except the ready drop,
+which the specification states exactly.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +66,14 @@ tight as the Mummichog-EQ interface document promises.
      - interface, section 6.3
    * - Reset
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low at every edge with
-       ``rst_n`` low and at the first two edges after it rises.
+       ``rst_n`` low and at the first two edges after it rises. In
+       ``test_mode`` the synchronizer is bypassed, so only the first edge
+       after the rise is checked.
      - interface, section 7
+   * - Filler hold
+     - After a ``tlast`` handshake that ends a burst early with F filler
+       symbols, ``s_axis_tready`` is low at the next F edges.
+     - interface, sections 2.2 and 6.3
    * - Error flags
      - ``status_cfg_error`` and ``status_len_error`` equal the model once its
        value has stood for 16 cycles. For an early end the 16 cycles start
@@ -85,11 +92,17 @@ tight as the Mummichog-EQ interface document promises.
      - A burst whose set changes in the last guard cycles is held for at
        most 16 cycles in all.
      - interface, section 6.1
+   * - Ready drop
+     - A burst whose first symbol follows a packet that changes neither the
+       set nor its centroids is held for at most one cycle.
+     - specification, section 8.3
 
 A reset cuts the stimulus where it stands. The beats given out before it are
 compared with the model as a prefix of the run's expected stream, and the
 stimulus continues at the segment that follows the reset, which the model
-starts from the reset state. Centroid writes are never placed where a reset
+starts from the reset state. A reset can also change ``test_mode``, which
+takes its new value as ``rst_n`` falls and keeps it until the next reset.
+``scan_en`` and ``scan_in`` are always low. Centroid writes are never placed where a reset
 can cut them, because the bench could not tell whether they reached the SRAM.
 
 The run ends when every expected beat has been taken and 64 more cycles pass.
@@ -143,7 +156,8 @@ ready unless the table says otherwise.
        lanes above 47, a lane write running past lane 47, CTRL with LEN_M1
        below 3, STATUS_CLEAR per bit with both flags set. Early ``tlast``
        (filler symbols) and late ``tlast`` (dropped beats, also with
-       ``s_axis_tuser`` high).
+       ``s_axis_tuser`` high). One-beat bursts sent while the input is open,
+       each followed at once by another burst.
      - interface checks
    * - ``test=backpressure``
      - Bursts accepted while the output is stopped, with N, known symbols and
@@ -157,7 +171,9 @@ ready unless the table says otherwise.
        most 16 cycles). A lane of the loaded set is rewritten in the last
        guard cycle, and a lane of a newly selected set is rewritten while it
        loads, with samples on which a stale first word changes the LLRs.
-       Prints ``late_select_stall_cycles``.
+       Two selection changes 0 to 3 cycles apart, the second while the
+       first set loads. KNOWN or unchanged CTRL packets that end just before
+       the first symbol. Prints ``late_select_stall_cycles``.
      - R6
    * - ``test=copy_pending``
      - With the output stopped, burst A drains and burst B waits complete for
@@ -177,7 +193,10 @@ ready unless the table says otherwise.
      - Resets of 2 to 4 cycles during burst input, during the backward pass,
        inside a configuration packet, during the filler of an early end,
        while late beats are dropped, with both banks full under backpressure
-       and with both error flags set. Each reset is followed by a
+       and with both error flags set. Then resets with ``test_mode`` high
+       and ``scan_en`` low, where ``rst_n`` drives every reset directly, at
+       the start, during burst input and during the backward pass, and a
+       reset back to functional mode. Each reset is followed by a
        configuration beat in the first cycle after it ends.
      - reset rules
    * - ``test=reset_random``
@@ -229,3 +248,14 @@ The cases below are not covered by the bench.
   LLRs are undefined.
 - Scan shift is covered by the scan simulation of the flow, not by this
   bench.
+- Some mutants of the sign-off draws change no port, and they stay
+  survivors. The input register is always empty while filler symbols are
+  made, so the filler term of the input hold is never used. The forward
+  array never gets clear and load in one cycle, because symbol 1 of a burst
+  is always followed by symbol 2. The go flag of the input register is
+  reloaded at the first edge after a reset, before any beat can reach that
+  register. The valid flags of both branch-metric registers are reloaded
+  from cleared sources at the first edge of a reset, while the logic that
+  they feed is still held in reset. Held high, the load strobe of the
+  forward centroid registers only writes the last word read into itself
+  again, because the SRAM keeps its read data between reads.

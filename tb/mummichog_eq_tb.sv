@@ -76,9 +76,8 @@ module mummichog_eq_tb;
     .status_len_error (status_len_error)
   );
 
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in   = 8'd0;
+  assign scan_en = 1'b0;
+  assign scan_in = 8'd0;
 
   // ====================================================================
   // Case files
@@ -126,11 +125,15 @@ module mummichog_eq_tb;
 
   // Resets are asserted and released on the falling edge, so that the
   // assertion is asynchronous to the logic and the pulse is exact.
+  // test_mode changes only together with the assertion of a reset.
   logic reset_fire;
   int   reset_length;
+  logic reset_test_mode;
 
   initial begin
     reset_fire = 1'b0;
+    reset_test_mode = 1'b0;
+    test_mode = 1'b0;
     rst_n = 1'b1;
     #2 rst_n = 1'b0;
     repeat (4) @(posedge clk);
@@ -141,6 +144,7 @@ module mummichog_eq_tb;
       if (reset_fire) begin
         reset_fire = 1'b0;
         rst_n = 1'b0;
+        test_mode = reset_test_mode;
         repeat (reset_length) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
@@ -201,6 +205,7 @@ module mummichog_eq_tb;
   int  last_ready_low;
   bit  early_wait;
   int  early_burst;
+  int  fill_until;
   bit  held_valid;
   logic [21:0] held_beat;
 
@@ -277,6 +282,7 @@ module mummichog_eq_tb;
     last_out_burst = -1;
     last_ready_low = -1;
     early_wait = 0;
+    fill_until = 0;
     held_valid = 0;
     burst_started = 0;
     stall_cycles = 0;
@@ -345,6 +351,7 @@ module mummichog_eq_tb;
       bound_active    = 0;
       held_valid      = 0;
       early_wait      = 0;
+      fill_until      = 0;
       current_burst   = -1;
       last_out_burst  = -1;
       expect_cfg      = 0;
@@ -367,8 +374,9 @@ module mummichog_eq_tb;
       in_handshake  = s_axis_tvalid && s_axis_tready;
       out_handshake = m_axis_tvalid && m_axis_tready;
 
-      // no transfer on the two edges that still hold the logic in reset
-      if (since_release <= 2) begin
+      // No transfer on the edges that still hold the logic in reset: two
+      // behind the synchronizer, one when test_mode bypasses it.
+      if (since_release <= (test_mode ? 1 : 2)) begin
         if (s_axis_tready) fail("s_axis_tready high before reset is released");
         if (m_axis_tvalid) fail("m_axis_tvalid high before reset is released");
       end
@@ -383,6 +391,11 @@ module mummichog_eq_tb;
         end_cycle[early_burst] = cycle;
         early_wait = 0;
       end
+
+      // F filler symbols are made at one per cycle after an early tlast,
+      // so the input stays closed for at least the F edges that follow it.
+      if (cycle <= fill_until && s_axis_tready)
+        fail("s_axis_tready high while filler symbols are made");
 
       // ----------------------------------------------------------------
       // input stalls
@@ -419,6 +432,7 @@ module mummichog_eq_tb;
             early_wait  = command[30:22] != 0;
             early_burst = current_burst;
           end
+          if (command[30:22] != 0) fill_until = cycle + int'(command[30:22]);
           if (trace) $display("trace %0d: burst %0d last input beat, %0d output beats taken", cycle, current_burst, out_ptr);
           if (bound_active) begin
             if (bound_count > bound_limit)
@@ -598,6 +612,7 @@ module mummichog_eq_tb;
             arm_kind     = int'(command[33:32]);
             arm_count    = int'(command[31:0]);
             reset_length = int'(command[39:36]);
+            reset_test_mode = command[40];
             case (arm_kind)
               0:       arm_base = cycle;
               1:       arm_base = in_count;

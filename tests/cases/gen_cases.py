@@ -240,10 +240,11 @@ class Case:
             self.burst()
 
     # reset
-    def arm_reset(self, kind, count, length=2):
+    def arm_reset(self, kind, count, length=2, test_mode=False):
+        """Reset after count events; test_mode applies from its assertion on."""
         if self.segment_writes and not self.segment_quiet:
             raise ValueError("%s: a reset may cut centroid writes" % self.name)
-        self.words.append(word(OP_ARM_RESET, count, kind | (length << 4)))
+        self.words.append(word(OP_ARM_RESET, count, kind | (length << 4) | (int(test_mode) << 8)))
         self.reset_armed = True
 
     def segment(self):
@@ -586,6 +587,20 @@ def run_errors(channels):
     case.quiet()
     case.config(model.ADDR_STATUS_CLEAR, [0x0003])
     case.quiet()
+
+    # one-beat bursts while the input is open, each followed at once by a
+    # burst that must wait for the fillers
+    for length in (32, 200):
+        case.write_ctrl(length, centroid_set=rng.randrange(4), known=random_known(case))
+        case.idle(16)
+        case.burst(last_at=0)
+        case.burst()
+        case.idle(16)
+        case.burst()
+        case.burst(last_at=0)
+        case.burst()
+        case.idle(16)
+    case.quiet()
     return case
 
 
@@ -702,6 +717,30 @@ def run_late_select(channels):
         case.config(model.ADDR_CTRL, [model.ctrl_value(64, case.set_channel[centroid_set].shift, centroid_set),
                                       random_known(case)])
         case.stall_bound(16)
+        case.burst()
+
+    # second selection change while the first set loads, which restarts the load
+    for gap in (0, 1, 3):
+        current = (case.block.ctrl >> 12) & 3
+        case.idle(16)
+        for step in (1, 2):
+            centroid_set = (current + step) % 4
+            case.config(model.ADDR_CTRL, [model.ctrl_value(64, case.set_channel[centroid_set].shift, centroid_set)])
+            if step == 1:
+                case.idle(gap)
+        case.stall_bound(16)
+        case.burst()
+
+    # A packet that leaves the set alone ends just before the first symbol.
+    # Its beat in the input register drops the ready for one cycle only.
+    for position in range(4):
+        current = (case.block.ctrl >> 12) & 3
+        case.idle(16)
+        if position % 2:
+            case.config(model.ADDR_CTRL, [model.ctrl_value(64, case.set_channel[current].shift, current)])
+        else:
+            case.write_known(random_known(case))
+        case.stall_bound(1)
         case.burst()
     return case
 
@@ -886,6 +925,24 @@ def run_reset_mid(channels):
     case.burst(last_at=50)
     restart(READY_RANDOM)
     bursts((4, 64))
+
+    # test mode with scan_en low, where rst_n drives every reset directly
+    case.ready(READY_HIGH)
+    case.quiet()
+    case.arm_reset(RESET_AFTER_CYCLES, 0, length=2, test_mode=True)
+    restart()
+
+    # in test mode during burst input and while the backward pass drains
+    case.arm_reset(RESET_AFTER_INPUTS, 3 + 150, length=2, test_mode=True)
+    bursts((300, 64))
+    restart()
+    case.arm_reset(RESET_AFTER_OUTPUTS, 40, length=2, test_mode=True)
+    bursts((128, 32))
+    restart()
+
+    # back to functional mode
+    case.arm_reset(RESET_AFTER_CYCLES, 0, length=2)
+    restart()
     return case
 
 
