@@ -18,6 +18,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# ---------------------------------------------------------------- macro pins
+# The kit's SRAM views give A_DOUT a load limit of 6.4e-14 pF, which no
+# cell input meets; the SDC holds these pins to 64 fF instead
+[[timing.macro_pin]]
+name   = ["u_buf.u_bank_*.u_macro/A_DOUT*", "u_cstore.u_sram.u_macro/A_DOUT*"]
+reason = "the kit's 6.4e-14 pF limit on A_DOUT is below any cell input; the SDC sets 64 fF"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -1,0 +1,112 @@
+# ======================================================================
+# Makefile  Build targets of Mummichog-EQ
+# ======================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= build/flow
+RESULTS   := $(WORK_HOME)/results/ihp-sg13g2/mummichog_eq/base
+ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
+
+.PHONY: bench function cases ci sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+
+# ---------------------------------------------------------------- SRAM views
+# Run-time copies of the SRAM Liberty files with a usable A_DOUT load
+# limit (see flow/config.mk). Nothing of the kit enters the repository.
+KIT_LIB   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS = $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
+              $(WORK_HOME)/sram_lib/$(m)_slow_1p08V_125C.lib $(WORK_HOME)/sram_lib/$(m)_fast_1p32V_m55C.lib)
+
+$(WORK_HOME)/sram_lib/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+sram-libs: $(SRAM_LIBS)
+
+# ---------------------------------------------------------------- RTL content
+# Synthesis restarts when a source's content changes, whatever its date.
+rtl-hashes: $(SRAM_LIBS)
+	mkdir -p $(WORK_HOME)
+	sha256sum $(RTL_FILES) > $(WORK_HOME)/rtl.sha256.new
+	if ! cmp -s $(WORK_HOME)/rtl.sha256.new $(WORK_HOME)/rtl.sha256; then \
+	  $(ORFS) clean_synth; mv $(WORK_HOME)/rtl.sha256.new $(WORK_HOME)/rtl.sha256; \
+	else \
+	  rm $(WORK_HOME)/rtl.sha256.new; \
+	fi
+
+# ---------------------------------------------------------------- flow
+synth: rtl-hashes
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# Each stage restarts from the database that the stage before it saved.
+FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+              3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+.PHONY: $(addprefix redo-,$(FLOW_STAGES))
+$(addprefix redo-,$(FLOW_STAGES)): redo-%: $(SRAM_LIBS)
+	$(ORFS) do-$* $(if $(filter 3_5_place_dp,$*),do-3_place do-3_place.sdc)
+
+redo-floorplan: $(SRAM_LIBS)
+	$(ORFS) do-floorplan
+
+redo-place: $(SRAM_LIBS)
+	$(ORFS) do-place
+
+# ---------------------------------------------------------------- reports and checks
+placed-timing:
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/placed_timing.tcl \
+	    > $(WORK_HOME)/placed_timing_$$mode.log 2>&1 || exit 1; \
+	  cat $(RESULTS)/placed_timing_$$mode.rpt; \
+	done
+
+synth-units: $(SRAM_LIBS)
+	mkdir -p $(WORK_HOME)
+	SYNTH_UNITS_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS))" \
+	SYNTH_UNITS_FILES="$(RTL_FILES)" SYNTH_UNITS_REPORT=$(WORK_HOME)/synth_units.rpt FLOW_HOME=$(FLOW_HOME) \
+	TMPDIR=/tmp yosys -c flow/synth_units.tcl > $(WORK_HOME)/synth_units.log 2>&1
+
+unit-cells:
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/unit_cells.tcl 2>&1 | tee $(WORK_HOME)/unit_cells.log
+
+layout-image:
+	RESULTS_DIR=$(RESULTS) LAYOUT_BOXES=$(WORK_HOME)/layout_boxes.txt $(OPENROAD) flow/layout_image.tcl
+	LAYOUT_BOXES=$(WORK_HOME)/layout_boxes.txt LAYOUT_IMAGE=build/layout_placed.png \
+	  klayout -zz -r flow/layout_image.py
+
+check-placed:
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/check_placed.tcl
+
+check-constraints:
+	RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) tclsh flow/check_constraints.tcl
+
+early:
+	signoff run signoff/mummichog_eq.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+ci-place:
+	bash flow/ci_place.sh
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# ---------------------------------------------------------------- function and CI
+SIGNOFF_CONFIG = signoff/mummichog_eq.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+ci: function ci-place

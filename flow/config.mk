@@ -1,0 +1,93 @@
+# ======================================================================
+# config.mk  OpenROAD-flow-scripts settings of Mummichog-EQ
+# ======================================================================
+# Read by $(FLOW_HOME)/Makefile from the repository root, so every path
+# below is relative to the root.
+
+export DESIGN_NAME     = mummichog_eq
+export DESIGN_NICKNAME = mummichog_eq
+export PLATFORM        = ihp-sg13g2
+export FLOW_VARIANT   ?= base
+export NUM_CORES       = 8
+
+KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# ---------------------------------------------------------------- sources and constraints
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE      = constraints/func.sdc
+
+# The flow times scan_en and test_mode free, so that shift paths get
+# hold repair; sign-off holds them by case analysis in each mode.
+export EQ_TEST_PINS_FREE = 1
+
+# ---------------------------------------------------------------- libraries and corners
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(KIT_DIR)/gds/$(m).gds)
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which no
+# load meets and which stops repair_design (RSZ-0169). The flow reads
+# run-time copies with 0.064 pF (64 fF), made by the root Makefile.
+SRAM_LIB_DIR = $(WORK_HOME)/sram_lib
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where the clock is closed.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ---------------------------------------------------------------- synthesis
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 0
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+
+# On this kit the stock ABC script gives slower logic than the area
+# script, which maps for delay as well.
+export ABC_AREA = 1
+
+# ABC leaves about one buffer per logic cell here. They are removed at
+# the floorplan, and repair rebuffers only where it is needed.
+export REMOVE_ABC_BUFFERS = 1
+
+# ---------------------------------------------------------------- floorplan
+# The outline is derived from the synthesized area (outline.tcl), so
+# neither CORE_UTILIZATION nor DIE_AREA is set here.
+export CORE_UTILIZATION_TARGET = 52
+export CORE_ASPECT_TARGET      = 1.6
+export PLACEMENT_GROWTH        = 1.12
+
+export PRE_FLOORPLAN_TCL   = flow/outline.tcl
+export MAKE_TRACKS         = flow/tracks.tcl
+export FASTROUTE_TCL       = flow/routing_layers.tcl
+export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
+export TAPCELL_TCL         = flow/rows.tcl
+export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/slice_place.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ---------------------------------------------------------------- placement
+export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/legalize.tcl
+export POST_DETAIL_PLACE_TCL         = flow/repair_placed.tcl
+
+# The kit's slew and load limits (2.5 ns, 0.3 pF) let repair_design
+# leave 1.5 ns edges on the sample and reset trees; these margins hold
+# the flow to about 1.0 ns and 0.15 pF.
+export SLEW_MARGIN = 60
+export CAP_MARGIN  = 50
+
+# Scan flows on this kit have run only with timing-driven global
+# placement off. Routability-driven placement took five times as long
+# (254 s against 49 s) and is left to the routing stage's experiments.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY          = 0.62
+
+export SKIP_REPORT_METRICS = 1
