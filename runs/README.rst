@@ -1,0 +1,44 @@
+.. ======================================================================
+.. README.rst  Table of Mummichog-EQ flow and sign-off runs
+.. ======================================================================
+
+==============================
+Mummichog-EQ runs
+==============================
+
+1. Run table
+============
+
+Every flow run of the block is listed below. Slack is the worst func setup
+slack at the slow corner with 5% OCV and 260 ps uncertainty. Hold is read
+with ideal clocks, before any hold repair. Area is the standard-cell area
+without fill, tap and decap.
+
+=====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
+Run    BM_W   Stage        Cells        WNS (ns)  TNS (ns)  Hold      Over-  DRC         Area
+                                                            (ns)      flow               (um2)
+=====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
+r01    7      placement    58,842       -0.105    -0.685    -0.163    n/a    not run     n/a
+r02    6      placement    n/a          -0.858    n/a       n/a       n/a    not run     n/a
+r03    6      placement    52,106       -0.116    -0.121    -0.322    2,688  not run     767,043
+r04    6      placement    52,092       -0.235    -0.320    -0.298    n/a    not run     766,609
+=====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
+
+The overflow of r03 comes from a trial global route of its placed database,
+made outside the flow's stages. Runs r01 and r02 were not kept past the
+figures shown. In r04 the cells and the 951,104 um2 of macros fill 52.1% of
+the 3,299,124 um2 core.
+
+2. Records
+==========
+
+The records below explain the runs that decided something.
+
+======================================  ==================================================
+Record                                  Decision
+======================================  ==================================================
+``r01_first_synthesis.rst``             cell count per unit, BM_W set to 6
+``r02_legalization.rst``                setup repair moved after legalization
+``r04_placement.rst``                   trial netlist placed within 5% of the period
+``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
+======================================  ==================================================
