@@ -384,6 +384,24 @@ The outline is a rectangle of about 1.6:1 at 52% utilization, counted as
 standard-cell area (no fill, decap or tap) plus macro area over the core
 area. It is derived from the first synthesis and fixed at RTL freeze.
 
+The outline is derived from the measured area as follows. The figures come
+from flow run r04 at BM_W = 6 and are recomputed at every run until RTL
+freeze.
+
+========================================  ==============
+Quantity                                  Value
+========================================  ==============
+logic cells after synthesis, no buffers   610,972 um2
+scan register replacement (4,844)         70,312 um2
+growth from synthesis to placement        1.12
+placed standard cells, estimate           763,038 um2
+SRAM macros                               951,104 um2
+utilization                               52%
+core area                                 3,296,425 um2
+core, 1.6:1                               2296.80 x 1436.40 um
+die                                       2316.96 x 1459.08 um
+========================================  ==============
+
 The monitor keep-out is a square of 7% of the core area, centred 30% of the
 core width from the west core edge and 35% of the core height from the south
 core edge. It holds no rows, cells, or Metal1 to Metal5 shapes. Only TopMetal1
@@ -399,3 +417,36 @@ Every register except the two reset synchronizer stages is a scan register,
 in 8 chains stitched by location and balanced to within one register. Clock
 gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. The SRAMs are
 not in the chains.
+
+11. Size
+========
+
+The plan's 32,000 placed cells are not reached at any allowed ``BM_W``. The
+kit has no full-adder cell, so every add, compare and square is built from
+two-input gates, and each branch-metric unit and ACS array is about twice the
+planned estimate. ``BM_W`` = 6 comes nearest, and the planned size is
+corrected to the measured figure of about 52,000 placed cells. The table
+gives the placed cells of each unit in flow run r04. Each logic cell is
+counted with the nearest register that it drives.
+
+==============  ========  ========
+Unit            Cells     Flops
+==============  ========  ========
+``u_bmu_fwd``   10,567    1,152
+``u_bmu_bwd``   12,066    1,153
+``u_acs_fwd``   5,759     144
+``u_acs_bwd``   5,431     144
+``u_llr``       10,919    1,089
+``u_buf``       4,121     602
+``u_ofifo``     1,715     386
+``u_cfg``       354       68
+``u_cstore``    315       15
+glue            845       93
+**total**       52,092    4,846
+==============  ========  ========
+
+At the first synthesis, with every module kept, the units counted 12,893
+and 12,853 cells (branch-metric units), 7,318 and 7,457 (ACS arrays), 9,981
+(combiner), 1,223 (buffer controller), 1,176 (output FIFO), 313
+(configuration parser), 107 (centroid store) and 652 (glue), 53,973 in
+all, without the buffers that the floorplan step removes.
