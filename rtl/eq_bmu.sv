@@ -3,26 +3,28 @@
 // ======================================================================
 
 module eq_bmu #(
-  parameter int BM_W = 7
+  parameter int BM_W          = 7,
+  parameter int SAMPLE_COPIES = 1,
+  parameter bit BACKWARD      = 1'b0
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
-  input  logic                 in_valid,
-  input  logic [5:0]           in_i,
-  input  logic [5:0]           in_q,
-  input  logic                 in_known,
-  input  logic [1:0]           in_known_sym,
-  output logic [64*BM_W-1:0]   bm_q,
-  output logic                 bm_valid_q,
+  input  logic                       in_valid,
+  input  logic [6*SAMPLE_COPIES-1:0] in_i,
+  input  logic [6*SAMPLE_COPIES-1:0] in_q,
+  input  logic                       in_known,
+  input  logic [1:0]                 in_known_sym,
+  output logic [64*BM_W-1:0]         bm_q,
+  output logic                       bm_valid_q,
 
-  input  logic                 load_en,
-  input  logic [3:0]           load_word,
-  input  logic [63:0]          load_data,
-  input  logic                 copy_en,
-  input  logic [767:0]         copy_data,
-  output logic [767:0]         centroids
+  input  logic                       load_en,
+  input  logic [3:0]                 load_word,
+  input  logic [63:0]                load_data,
+  input  logic                       copy_en,
+  input  logic [767:0]               copy_data,
+  output logic [767:0]               centroids
 );
 
   localparam int DIFF_W = BM_W - 2;
@@ -42,20 +44,28 @@ module eq_bmu #(
   localparam int ROOT = saturating_root();
   localparam int INDEX_W = $clog2(ROOT) + 1;
 
-  typedef logic [BM_W-1:0] square_table_t [2 ** INDEX_W];
-
   // Squares indexed by the low bits of a signed difference
-  function automatic square_table_t square_table();
-    square_table_t squares;
+  function automatic logic [2**INDEX_W*BM_W-1:0] square_table();
+    logic [2**INDEX_W*BM_W-1:0] squares;
     for (int index = 0; index < 2 ** INDEX_W; index++) begin
       int value;
       value = (index < 2 ** (INDEX_W - 1)) ? index : index - 2 ** INDEX_W;
-      squares[index] = BM_W'(value * value);
+      squares[BM_W*index +: BM_W] = BM_W'(value * value);
     end
     return squares;
   endfunction
 
-  localparam square_table_t SQUARES = square_table();
+  localparam logic [2**INDEX_W*BM_W-1:0] SQUARES = square_table();
+  localparam logic [BM_W-1:0] CLAMP_SQUARE = BM_W'(DIFF_MAX * DIFF_MAX);
+
+  // Sample copy of a branch. The copies follow the slice columns: state
+  // 4c+d takes branches 16a+4c+d forward, and state 4a+c gives them
+  // backward.
+  function automatic int sample_copy(input int branch);
+    int column;
+    column = BACKWARD ? branch / 4 : branch % 16;
+    return column * SAMPLE_COPIES / 16;
+  endfunction
 
   // Each centroid word has its own gated clock, so this one vector is
   // written from twelve blocks
@@ -100,30 +110,38 @@ module eq_bmu #(
   // Squared difference of one component, with a flag set when it alone
   // saturates the metric. The negative clamp of the difference is left out,
   // because a clamped value still saturates. The positive clamp matters
-  // only when the clamp limit lies below the root (BM_W = 6).
+  // only when the clamp limit lies below the root (BM_W = 6). The square is
+  // looked up from a narrow difference of the low bits, so that it does not
+  // wait for the full subtraction, which only sets the clamp and the flag.
   function automatic logic [BM_W:0] component(
     input logic signed [5:0] sample,
     input logic signed [5:0] centroid
   );
-    logic signed [6:0] difference;
-    logic              saturated;
+    logic signed [6:0]  difference;
+    logic [INDEX_W-1:0] index;
+    logic [BM_W-1:0]    square;
+    logic               saturated;
     difference = 7'(sample) - 7'(centroid);
+    index      = sample[INDEX_W-1:0] - centroid[INDEX_W-1:0];
+    square     = SQUARES[BM_W*index +: BM_W];
     if (DIFF_MAX < ROOT && difference > 7'(DIFF_MAX)) begin
-      difference = 7'(DIFF_MAX);
+      square = CLAMP_SQUARE;
     end
-    saturated = difference >= 7'(ROOT) || difference <= -7'(ROOT);
-    return {saturated, SQUARES[difference[INDEX_W-1:0]]};
+    saturated = (DIFF_MAX >= ROOT && difference >= 7'(ROOT)) || difference <= -7'(ROOT);
+    return {saturated, square};
   endfunction
 
   for (genvar branch = 0; branch < 64; branch++) begin : g_branch
+    localparam int COPY = sample_copy(branch);
+
     logic [BM_W:0] component_i;
     logic [BM_W:0] component_q;
     logic [BM_W:0] distance;
     logic          excluded;
     logic          saturated;
 
-    assign component_i = component(in_i, centroid_q[12*branch +: 6]);
-    assign component_q = component(in_q, centroid_q[12*branch + 6 +: 6]);
+    assign component_i = component(in_i[6*COPY +: 6], centroid_q[12*branch +: 6]);
+    assign component_q = component(in_q[6*COPY +: 6], centroid_q[12*branch + 6 +: 6]);
     assign distance    = {1'b0, component_i[BM_W-1:0]} + {1'b0, component_q[BM_W-1:0]};
 
     // Known symbol forcing on the current symbol d

@@ -3,41 +3,42 @@
 // ======================================================================
 
 module eq_buffer_ctrl #(
-  parameter int BM_W = 7
+  parameter int BM_W          = 7,
+  parameter int SAMPLE_COPIES = 1
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
-  input  logic                 alloc,
-  input  logic [8:0]           alloc_len_m1,
-  input  logic [7:0]           alloc_known,
-  output logic                 alloc_bank,
-  output logic                 bank_free,
-  output logic [10:0]          backlog,
+  input  logic                       alloc,
+  input  logic [8:0]                 alloc_len_m1,
+  input  logic [7:0]                 alloc_known,
+  output logic                       alloc_bank,
+  output logic                       bank_free,
+  output logic [10:0]                backlog,
 
-  input  logic                 fwd_valid,
-  input  logic                 fwd_bank,
-  input  logic [8:0]           fwd_index,
-  input  logic                 fwd_last,
-  input  logic [11:0]          fwd_sample,
-  input  logic [16*(BM_W+3)-1:0] fwd_alpha,
+  input  logic                       fwd_valid,
+  input  logic                       fwd_bank,
+  input  logic [8:0]                 fwd_index,
+  input  logic                       fwd_last,
+  input  logic [11:0]                fwd_sample,
+  input  logic [16*(BM_W+3)-1:0]     fwd_alpha,
 
-  input  logic                 almost_full,
-  input  logic                 llr_valid,
+  input  logic                       almost_full,
+  input  logic                       llr_valid,
 
-  output logic                 copy_now,
-  output logic                 copy_next,
-  output logic                 bwd_valid,
-  output logic [5:0]           bwd_i,
-  output logic [5:0]           bwd_q,
-  output logic                 bwd_known,
-  output logic [1:0]           bwd_known_sym,
-  output logic                 bwd_load,
-  output logic [3:0]           bwd_load_state,
-  output logic [16*(BM_W+3)-1:0] alpha_q,
-  output logic [9:0]           tag_q,
-  output logic                 idle
+  output logic                       copy_now,
+  output logic                       copy_next,
+  output logic                       bwd_valid,
+  output logic [6*SAMPLE_COPIES-1:0] bwd_i,
+  output logic [6*SAMPLE_COPIES-1:0] bwd_q,
+  output logic                       bwd_known,
+  output logic [1:0]                 bwd_known_sym,
+  output logic                       bwd_load,
+  output logic [3:0]                 bwd_load_state,
+  output logic [16*(BM_W+3)-1:0]     alpha_q,
+  output logic [9:0]                 tag_q,
+  output logic                       idle
 );
 
   localparam int SM_W    = BM_W + 3;
@@ -328,7 +329,6 @@ module eq_buffer_ctrl #(
 
   logic       cap_valid_q;
   logic       cap_bank_q;
-  logic       cap_sample_bank_q;
   logic [8:0] cap_index_q;
   logic       cap_first_q;
   logic       cap_last_q;
@@ -345,14 +345,13 @@ module eq_buffer_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    cap_bank_q        <= rv_bank_q;
-    cap_sample_bank_q <= rv_bank_valid_q[1];
-    cap_index_q       <= rv_index_q;
-    cap_first_q       <= rv_first_q;
-    cap_last_q        <= rv_last_q;
-    cap_known_q       <= rv_known_q;
-    cap_known_sym_q   <= rv_known_sym_q;
-    cap_tail_state_q  <= rv_tail_state_q;
+    cap_bank_q       <= rv_bank_q;
+    cap_index_q      <= rv_index_q;
+    cap_first_q      <= rv_first_q;
+    cap_last_q       <= rv_last_q;
+    cap_known_q      <= rv_known_q;
+    cap_known_sym_q  <= rv_known_sym_q;
+    cap_tail_state_q <= rv_tail_state_q;
   end
 
   logic [ALPHA_W-1:0] capture_alpha;
@@ -360,11 +359,23 @@ module eq_buffer_ctrl #(
   assign capture_alpha = cap_bank_q ? capture_q[1][ALPHA_W-1:0] : capture_q[0][ALPHA_W-1:0];
 
   // The sample feeds the branch metrics in the same cycle, so its bank
-  // select has a flop of its own. It is taken from the read enable so that
-  // synthesis does not merge it with cap_bank_q and its wide fanout.
+  // select has a flop of its own for each sample copy. They are taken from
+  // the read enable so that synthesis does not merge them with cap_bank_q
+  // and its wide fanout, and kept so that it does not merge them with each
+  // other.
+  for (genvar copy = 0; copy < SAMPLE_COPIES; copy++) begin : g_sample
+    logic cap_sample_bank_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      cap_sample_bank_q <= rv_bank_valid_q[1];
+    end
+
+    assign bwd_i[6*copy +: 6] = cap_sample_bank_q ? capture_q[1][ALPHA_W +: 6] : capture_q[0][ALPHA_W +: 6];
+    assign bwd_q[6*copy +: 6] = cap_sample_bank_q ? capture_q[1][ALPHA_W+6 +: 6] : capture_q[0][ALPHA_W+6 +: 6];
+  end
+
   assign bwd_valid      = cap_valid_q;
-  assign bwd_i          = cap_sample_bank_q ? capture_q[1][ALPHA_W +: 6] : capture_q[0][ALPHA_W +: 6];
-  assign bwd_q          = cap_sample_bank_q ? capture_q[1][ALPHA_W+6 +: 6] : capture_q[0][ALPHA_W+6 +: 6];
   assign bwd_known      = cap_known_q;
   assign bwd_known_sym  = cap_known_sym_q;
   assign bwd_load       = cap_valid_q && cap_first_q;

@@ -28,7 +28,8 @@ module mummichog_eq #(
   output logic        status_len_error
 );
 
-  localparam int SM_W = BM_W + 3;
+  localparam int SM_W          = BM_W + 3;
+  localparam int SAMPLE_COPIES = 8;
 
   typedef enum logic [1:0] {
     PACKET_IDLE,
@@ -72,8 +73,8 @@ module mummichog_eq #(
   logic        copy_now;
   logic        copy_next;
   logic        bwd_valid;
-  logic [5:0]  bwd_i;
-  logic [5:0]  bwd_q;
+  logic [6*SAMPLE_COPIES-1:0] bwd_i;
+  logic [6*SAMPLE_COPIES-1:0] bwd_q;
   logic        bwd_known;
   logic [1:0]  bwd_known_sym;
   logic        bwd_load;
@@ -304,8 +305,12 @@ module mummichog_eq #(
   endfunction
 
   logic       smp_valid_q;
+  logic [5:0] sample_i;
+  logic [5:0] sample_q;
   logic [5:0] smp_i_q;
   logic [5:0] smp_q_q;
+  logic [6*SAMPLE_COPIES-1:0] bmu_sample_i;
+  logic [6*SAMPLE_COPIES-1:0] bmu_sample_q;
   logic [8:0] smp_index_q;
   logic       smp_first_q;
   logic       smp_second_q;
@@ -322,10 +327,39 @@ module mummichog_eq #(
     end
   end
 
+  assign sample_i = fill_q ? 6'd0 : scale(in_data_q[7:0], emit_shift);
+  assign sample_q = fill_q ? 6'd0 : scale(in_data_q[15:8], emit_shift);
+
+  // The sample is loaded into one copy for the bank write and one for each
+  // group of eight forward branches, so that no register drives all 64.
+  // Synthesis merges equal registers, so every copy is a register of its
+  // own with the keep attribute.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (emit) begin
-      smp_i_q         <= fill_q ? 6'd0 : scale(in_data_q[7:0], emit_shift);
-      smp_q_q         <= fill_q ? 6'd0 : scale(in_data_q[15:8], emit_shift);
+      smp_i_q <= sample_i;
+      smp_q_q <= sample_q;
+    end
+  end
+
+  for (genvar copy = 0; copy < SAMPLE_COPIES; copy++) begin : g_bmu_sample
+    logic [5:0] sample_i_q;
+    logic [5:0] sample_q_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (emit) begin
+        sample_i_q <= sample_i;
+        sample_q_q <= sample_q;
+      end
+    end
+
+    assign bmu_sample_i[6*copy +: 6] = sample_i_q;
+    assign bmu_sample_q[6*copy +: 6] = sample_q_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
       smp_index_q     <= emit_index;
       smp_first_q     <= (emit_index == 9'd0);
       smp_second_q    <= (emit_index == 9'd1);
@@ -392,14 +426,16 @@ module mummichog_eq #(
 
   // ---------------------------------------------------------------- forward path
   eq_bmu #(
-    .BM_W (BM_W)
+    .BM_W          (BM_W),
+    .SAMPLE_COPIES (SAMPLE_COPIES),
+    .BACKWARD      (1'b0)
   ) u_bmu_fwd (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .scan_en      (scan_en),
     .in_valid     (smp_valid_q),
-    .in_i         (smp_i_q),
-    .in_q         (smp_q_q),
+    .in_i         (bmu_sample_i),
+    .in_q         (bmu_sample_q),
     .in_known     (smp_known_q),
     .in_known_sym (smp_known_sym_q),
     .bm_q         (fwd_bm),
@@ -429,7 +465,8 @@ module mummichog_eq #(
 
   // ---------------------------------------------------------------- banks and backward path
   eq_buffer_ctrl #(
-    .BM_W (BM_W)
+    .BM_W          (BM_W),
+    .SAMPLE_COPIES (SAMPLE_COPIES)
   ) u_buf (
     .clk            (clk),
     .rst_n          (rst_sync_n),
@@ -463,7 +500,9 @@ module mummichog_eq #(
   );
 
   eq_bmu #(
-    .BM_W (BM_W)
+    .BM_W          (BM_W),
+    .SAMPLE_COPIES (SAMPLE_COPIES),
+    .BACKWARD      (1'b1)
   ) u_bmu_bwd (
     .clk          (clk),
     .rst_n        (rst_sync_n),
