@@ -183,6 +183,11 @@ Edge     Register loaded
          k = 1); SRAM write of word k; after word N-1 the bank is complete
 =======  ===================================================================
 
+The sample register holds nine equal copies of the sample. One feeds the bank
+write, and each of the other eight feeds the eight branches of ``u_bmu_fwd``
+that enter two neighbouring states, so that no register drives all 64
+branches. Synthesis keeps the copies apart.
+
 Word k of the bank receives the sample of symbol k and alpha[k-1], which is
 in the state-metric registers while BM_k is in the BM registers. Filler
 symbols of an early end enter at edge 1, one per cycle, as if they had been
@@ -221,7 +226,9 @@ The combiner's first stage takes BM_k and the backward state metrics
 (beta[k]) in the same cycle, and alpha[k-1] from a delay register of the
 BMU's depth (one stage). The capture registers are kept per bank, and the
 bank is selected after them, so the macros' read data meet no logic before
-a register.
+a register. The bank select of the sample is loaded at edge 1 into eight
+equal registers of its own, each of which selects the sample for the eight
+branches of ``u_bmu_bwd`` that leave two neighbouring states.
 
 The copy at edge 1 of word N-1 falls after the last backward branch metrics
 of the burst before (edge 2 of its word 0 is no later) and before this
