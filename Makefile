@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases ci sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases ci cts route final signoff check-routed scan-shift reset-xcheck cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -49,10 +49,25 @@ place: floorplan
 
 # Each stage restarts from the database that the stage before it saved.
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-              3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+              3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+              4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
+STAGE_COPIES = 3_5_place_dp:do-3_place,do-3_place.sdc 4_1_cts:do-4_cts \
+               5_3_fillcell:do-5_route,do-5_route.sdc \
+               6_1_fill:do-6_1_fill.sdc,do-6_final.sdc,do-6_report,do-gds
 .PHONY: $(addprefix redo-,$(FLOW_STAGES))
 $(addprefix redo-,$(FLOW_STAGES)): redo-%: $(SRAM_LIBS)
-	$(ORFS) do-$* $(if $(filter 3_5_place_dp,$*),do-3_place do-3_place.sdc)
+	$(ORFS) do-$* $(subst $(comma), ,$(patsubst $*:%,%,$(filter $*:%,$(STAGE_COPIES))))
+
+comma := ,
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish gds
 
 redo-floorplan: $(SRAM_LIBS)
 	$(ORFS) do-floorplan
@@ -66,6 +81,13 @@ placed-timing:
 	  TIMING_MODE=$$mode RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/placed_timing.tcl \
 	    > $(WORK_HOME)/placed_timing_$$mode.log 2>&1 || exit 1; \
 	  cat $(RESULTS)/placed_timing_$$mode.rpt; \
+	done
+
+cts-timing:
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode TIMING_STAGE=cts TIMING_ODB=$(RESULTS)/4_cts.odb RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/placed_timing.tcl > $(WORK_HOME)/cts_timing_$$mode.log 2>&1 || exit 1; \
+	  cat $(RESULTS)/cts_timing_$$mode.rpt; \
 	done
 
 synth-units: $(SRAM_LIBS)
@@ -87,6 +109,19 @@ check-placed:
 
 check-constraints:
 	RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) tclsh flow/check_constraints.tcl
+
+# Routed design: floorplan, slices, layers and clock
+check-routed:
+	RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) SRAM_LIB_DIR=$(WORK_HOME)/sram_lib $(OPENROAD) flow/check_routed.tcl
+
+# Final netlist in Icarus: shift through every chain, and controls after reset
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+
+scan-shift:
+	bash flow/netlist_sim.sh scan $(FINAL_NETLIST) $(RESULTS)/scan_chains.tsv
+
+reset-xcheck:
+	bash flow/netlist_sim.sh reset $(FINAL_NETLIST)
 
 early:
 	signoff run signoff/mummichog_eq.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
@@ -110,3 +145,14 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 ci: function ci-place
+
+# ---------------------------------------------------------------- sign-off
+# The layout is rebuilt as far as it is out of date. Every check runs,
+# and the target fails if any of them fails.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	exit $$status

@@ -91,3 +91,27 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.62
 
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- clock tree
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC
+# so that the port budgets follow the built tree. The tree builder puts
+# the SRAMs and clock gates on one tree and the ungated registers on
+# another, and balances them within about 0.55 ns at the slow corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export EQ_FUNC_SDC            = constraints/func.sdc
+
+# The SRAM inputs need up to 1.11 ns of hold at the slow corner. They are
+# mended with delay cells; 60 ps are kept in hand for the extraction.
+export HOLD_SLACK_MARGIN  = 0.06
+export SETUP_SLACK_MARGIN = 0.0
+
+# ---------------------------------------------------------------- routing and finishing
+# The platform's list also holds decap cells; the row ends are filled
+# with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

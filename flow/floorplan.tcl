@@ -75,6 +75,23 @@ put_macro [dict get $macros u_buf.u_bank_a1.u_macro] $east_x [expr {$core_top - 
 put_macro [dict get $macros u_buf.u_bank_b2.u_macro] $east_x [expr {$core_mid - $bank_height}] N
 put_macro [dict get $macros u_buf.u_bank_a2.u_macro] $east_x $core_mid FS
 
+# ---------------------------------------------------------------- north band over the west column
+# The band above u_bank_a0 ends at the west core edge, and the stack of
+# u_bank_a0 and the centroid store below it blocks Metal2 to Metal4, so
+# every net of a cell placed there must leave through the band's east
+# end. Filled with logic, the pocket overflowed global routing by a few
+# thousand (124 nets forced across the macros). A soft blockage keeps
+# the placer out of its western part and leaves it to the SRAM wires;
+# repair buffers may still go there.
+set pocket_open 200.0
+set pocket_right [expr {$core_left + $bank_width - $pocket_open}]
+set pocket_bottom [expr {$bank_a0_y + $bank_height}]
+set pocket [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($pocket_bottom * $dbu)}] \
+              [expr {round($pocket_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+$pocket setSoft
+utl::info FLW 917 [format "Soft blockage over the north band (%.2f, %.2f)-(%.2f, %.2f)" \
+  $core_left $pocket_bottom $pocket_right $core_top]
+
 # ---------------------------------------------------------------- keep-out
 # A square of 7% of the core, centred 30% in from the west core edge and
 # 35% up from the south core edge; its edges are moved out to the next

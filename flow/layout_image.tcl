@@ -3,7 +3,7 @@
 # ======================================================================
 
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow/results/ihp-sg13g2/mummichog_eq/base"}]
-read_db $results/3_place.odb
+read_db [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$results/3_place.odb"}]
 set block [ord::get_db_block]
 set boxes [open $::env(LAYOUT_BOXES) w]
 

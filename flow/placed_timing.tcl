@@ -23,11 +23,19 @@ source $kit/setRC.tcl
 
 # ---------------------------------------------------------------- mode
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "placed"}]
+# After the clock tree the budgets follow its mean arrival
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$mode.sdc
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
-set report [open $results/placed_timing_$mode.rpt w]
-puts $report "Placed timing, mode $mode, $odb_file"
+set report [open $results/${stage}_timing_$mode.rpt w]
+puts $report "Timing ($stage), mode $mode, $odb_file"
 foreach corner {slow fast} {
   set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
   set hold  [sta::worst_slack_scene [sta::find_scene $corner] min]
@@ -40,7 +48,7 @@ foreach corner {slow fast} {
 close $report
 
 # Worst setup paths at the slow corner, with pins, nets and fanout
-set paths "$results/placed_timing_${mode}_paths.rpt"
+set paths "$results/${stage}_timing_${mode}_paths.rpt"
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {input_pin slew capacitance fanout net} -digits 3 > $paths
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $paths

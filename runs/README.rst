@@ -22,7 +22,16 @@ r01    7      placement    58,842       -0.105    -0.685    -0.163    n/a    not
 r02    6      placement    n/a          -0.858    n/a       n/a       n/a    not run     n/a
 r03    6      placement    52,106       -0.116    -0.121    -0.322    2,688  not run     767,043
 r04    6      placement    52,092       -0.235    -0.320    -0.298    n/a    not run     766,609
+r05    6      global       54,415       -0.06     -0.10     +0.060    6,063  not run     858,111
+              route
+r06    6      global       54,512       0.000     0.000     +0.060    3,842  not run     859,162
+              route
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
+
+For r05 and r06 the cells, slack and area are those of the repaired clock
+tree with placement parasitics, and hold is read after hold repair with
+propagated clocks. Their overflow is the count after 10 of the global
+router's 30 extra iterations (r05 was stopped after 14).
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -40,5 +49,7 @@ Record                                  Decision
 ``r01_first_synthesis.rst``             cell count per unit, BM_W set to 6
 ``r02_legalization.rst``                setup repair moved after legalization
 ``r04_placement.rst``                   trial netlist placed within 5% of the period
+``r05_clock_tree.rst``                  setup repaired in func, hold with the test pins free
+``r06_north_band.rst``                  soft blockage over the band above the west SRAMs
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

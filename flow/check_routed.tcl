@@ -1,0 +1,303 @@
+# ======================================================================
+# check_routed.tcl  Routed design against floorplan, slice and clock targets
+# ======================================================================
+
+# Inputs; the bad-input cases point them elsewhere
+set results     [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow/results/ihp-sg13g2/mummichog_eq/base"}]
+set odb_file    [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/6_final.odb"}]
+set spef_file   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$results/6_final.spef"}]
+set sites_file  [expr {[info exists ::env(CHECK_SITES)] ? $::env(CHECK_SITES) : "$results/slice_sites.tsv"}]
+set kit_lib     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib    [expr {[info exists ::env(SRAM_LIB_DIR)] ? $::env(SRAM_LIB_DIR) : "build/flow/sram_lib"}]
+
+set utilization_target 52.0
+set utilization_band   2.0
+set keepout_fraction   0.07
+set row_height         3.78
+set slice_rows         2
+set slice_distance     5.0
+set clock_spread       0.50
+
+set ::failures 0
+proc verdict {item passed detail} {
+  puts [format "%s  %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# Runs one item; an error inside it is a failure of that item.
+proc check {item body} {
+  if {[catch {uplevel 1 $body} message]} {
+    verdict $item 0 "could not be evaluated: $message"
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+if {![file exists $odb_file]} {
+  verdict database 0 "$odb_file not found"
+  exit 1
+}
+read_db $odb_file
+set block [ord::get_db_block]
+lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_area   [expr {$core_width * $core_height}]
+puts [format "Database %s, core %.2f x %.2f um" $odb_file $core_width $core_height]
+
+# ---------------------------------------------------------------- utilization
+check utilization {
+  set cell_area  0.0
+  set macro_area 0.0
+  set cells      0
+  set fillers    0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^sg13g2_(fill|decap)} [$master getName]] || [$master isEndCap] || [$master isFiller]} {
+      incr fillers
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+    [format "%.1f%% (%d cells %.0f um2, macros %.0f um2, core %.0f um2, %d fill cells left out; target %.0f +/- %.0f)" \
+      $utilization $cells $cell_area $macro_area $core_area $fillers $utilization_target $utilization_band]
+}
+
+# ---------------------------------------------------------------- slice registers
+# Every scripted register within 2 rows and 5 um of its assigned site
+check slices {
+  set handle [open $sites_file]
+  gets $handle header
+  set count 0
+  set worst_dx 0.0
+  set worst_dy 0.0
+  set problems {}
+  while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] name array state field bit x y orient
+    incr count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name missing"
+      continue
+    }
+    lassign [$inst getLocation] actual_x actual_y
+    set dx [expr {abs([um $actual_x] - $x)}]
+    set dy [expr {abs([um $actual_y] - $y)}]
+    set worst_dx [expr {max($worst_dx, $dx)}]
+    set worst_dy [expr {max($worst_dy, $dy)}]
+    if {$dx > $slice_distance + 0.001 || $dy > $slice_rows * $row_height + 0.001} {
+      lappend problems [format "%s off by (%.2f, %.2f) um" $name $dx $dy]
+    }
+  }
+  close $handle
+  verdict slices [expr {$count > 0 && ![llength $problems]}] \
+    [format "%d registers, worst offset %.2f um in x and %.2f um in y (limits %.1f um, %d rows)%s" \
+      $count $worst_dx $worst_dy $slice_distance $slice_rows \
+      [expr {[llength $problems] ? "; [llength $problems] off: [lrange $problems 0 2]" : ""}]]
+}
+
+# ---------------------------------------------------------------- shapes by layer
+# Every routed and special shape is sorted once: by layer, and whether it
+# lies in the keep-out.
+set keepout_side [expr {sqrt($keepout_fraction * $core_area)}]
+set keepout_x    [expr {$core_left + 0.30 * $core_width}]
+set keepout_y    [expr {$core_bottom + 0.35 * $core_height}]
+set keepout [list [expr {$keepout_x - $keepout_side / 2}] [expr {$keepout_y - $keepout_side / 2}] \
+                  [expr {$keepout_x + $keepout_side / 2}] [expr {$keepout_y + $keepout_side / 2}]]
+set low_layers {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
+
+set keepout_shapes 0
+set signal_length  [dict create]
+set topmetal2      {}
+set routed_nets    0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+        if {[lindex $layers 0] eq "TopMetal2"} {
+          lappend topmetal2 [box_um $box]
+        }
+      }
+      foreach layer $layers {
+        if {$layer in $low_layers && [overlap [box_um $box] $keepout]} {
+          incr keepout_shapes
+          break
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed_nets
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set item [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$item isVia]} {
+        set via [$item getTechVia]
+        if {$via eq "NULL"} {
+          set via [$item getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layer [[$item getTechLayer] getName]
+        set layers [list $layer]
+        dict incr signal_length $layer [expr {round([um [$item getLength]])}]
+        if {$layer eq "TopMetal2"} {
+          lappend topmetal2 [list [um [$item xMin]] [um [$item yMin]] [um [$item xMax]] [um [$item yMax]]]
+        }
+      }
+      foreach layer $layers {
+        if {$layer in $low_layers && [overlap [list [um [$item xMin]] [um [$item yMin]] [um [$item xMax]] [um [$item yMax]]] $keepout]} {
+          incr keepout_shapes
+          break
+        }
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------- keep-out
+check keepout {
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlap [box_um [$inst getBBox]] $keepout]} {
+      lappend intruders [$inst getName]
+    }
+  }
+  verdict keepout [expr {![llength $intruders] && $keepout_shapes == 0}] \
+    [format "square %.1f um at (%.1f, %.1f): %d cells, %d Metal1-Metal5 shapes inside%s" \
+      $keepout_side $keepout_x $keepout_y [llength $intruders] $keepout_shapes \
+      [expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]]
+}
+
+# ---------------------------------------------------------------- layer use
+check layers {
+  set used {}
+  dict for {layer length} $signal_length {
+    lappend used "$layer $length um"
+  }
+  set wrong [dict keys [dict filter $signal_length script {layer length} {
+    expr {$layer ni {Metal2 Metal3 Metal4 Metal5} && $length > 0}
+  }]]
+  verdict layers [expr {$routed_nets > 0 && ![llength $wrong]}] \
+    "$routed_nets routed nets; signal wire [expr {[llength $used] ? [join $used {, }] : {none}}][expr {[llength $wrong] ? "; outside Metal2-Metal5: $wrong" : ""}]"
+}
+
+# ---------------------------------------------------------------- TopMetal2 spacing
+# TM2.bR: 5 um between lines where one is wider than 5 um and they run
+# side by side for over 50 um.
+check topmetal2 {
+  set violations 0
+  set count [llength $topmetal2]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $topmetal2 $i] ax0 ay0 ax1 ay1
+    set a_width [expr {min($ax1 - $ax0, $ay1 - $ay0)}]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $topmetal2 $j] bx0 by0 bx1 by1
+      set b_width [expr {min($bx1 - $bx0, $by1 - $by0)}]
+      if {max($a_width, $b_width) <= 5.0} continue
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      if {($gap_x >= 0 && $gap_x < 5.0 && $run_y > 50.0) || ($gap_y >= 0 && $gap_y < 5.0 && $run_x > 50.0)} {
+        incr violations
+      }
+    }
+  }
+  verdict topmetal2 [expr {$count == 0}] \
+    "$count TopMetal2 shapes, $violations pairs closer than 5 um over 50 um (the block draws none)"
+}
+
+# ---------------------------------------------------------------- clock skew and insertion
+# Registers and SRAM clock pins at the slow corner, extracted. Every one
+# must lie within 0.5 ns of the mean, the bar that sign-off applies to
+# port registers in a block with macros.
+check clock {
+  foreach lib [list $kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                    $sram_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib] {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  if {[file exists $spef_file]} {
+    read_spef $spef_file
+    set parasitics "extracted ($spef_file)"
+  } else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, no SPEF"
+  }
+  # arrivals exist only once timing is updated
+  worst_slack -max
+  set latencies {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set latest ""
+    while {[$paths has_next]} {
+      set arrival [[$paths next] arrival]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      lappend latencies [list [expr {$latest * 1e9}] [get_full_name $pin]]
+    }
+  }
+  set latencies [lsort -real -index 0 $latencies]
+  set sum 0.0
+  foreach entry $latencies {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set average [expr {$sum / [llength $latencies]}]
+  lassign [lindex $latencies 0] earliest earliest_pin
+  lassign [lindex $latencies end] latest latest_pin
+  set outside 0
+  foreach entry $latencies {
+    if {abs([lindex $entry 0] - $average) > $clock_spread} {
+      incr outside
+    }
+  }
+  verdict clock [expr {$outside == 0}] \
+    [format "%d clock pins, %s: insertion mean %.3f ns, %.3f (%s) to %.3f ns (%s), skew %.3f ns, %d beyond %.2f ns of the mean" \
+      [llength $latencies] $parasitics $average $earliest $earliest_pin $latest $latest_pin \
+      [expr {$latest - $earliest}] $outside $clock_spread]
+}
+
+puts [expr {$::failures ? "CHECK FAILED: $::failures items" : "CHECK PASSED"}]
+exit [expr {$::failures ? 1 : 0}]

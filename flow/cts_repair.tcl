@@ -1,0 +1,44 @@
+# ======================================================================
+# cts_repair.tcl  Timing repair on the built clock tree
+# ======================================================================
+
+# The port budgets count from the tree's mean arrival, so the SDC is
+# read again once the tree exists and before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(EQ_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- tree report
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- setup in functional mode
+# With scan_en and test_mode free, rst_n reaches every reset pin through
+# the test-mode bypass under the 8.70 ns bound, and scan_en every clock
+# gate, which misses by up to 2.6 ns on paths that no mode has. Setup is
+# therefore repaired with both held as in func.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max
+repair_timing_helper -setup
+
+# ---------------------------------------------------------------- hold with test pins free
+# Hold is repaired with the pins free again, so that the shift paths
+# through the scan inputs are mended too.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing_helper -hold
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+# Later stages read the SDC that this stage writes, with func held.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
