@@ -26,12 +26,18 @@ r05    6      global       54,415       -0.06     -0.10     +0.060    6,063  not
               route
 r06    6      global       54,512       0.000     0.000     +0.060    3,842  not run     859,162
               route
+r07    6      placement    51,909       -0.027    -0.027    n/a       n/a    not run     n/a
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
 tree with placement parasitics, and hold is read after hold repair with
 propagated clocks. Their overflow is the count after 10 of the global
 router's 30 extra iterations (r05 was stopped after 14).
+
+Run r07 is a placement of the RTL with eight sample copies per branch-metric
+unit (commit ``ddb2f2d``), made on 3 threads in a build folder of its own.
+Its worst path starts at a capture register of the SRAM read data and ends
+at a backward branch-metric register.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
