@@ -9,9 +9,9 @@ Mummichog-EQ design review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before any RTL was written,
-and again in a second pass on the set handling and the known symbols. Each
-finding below was worked through as a concrete case. The table gives the
+The findings below were raised against the plan before any RTL was written,
+and in a second pass on the set handling and the known symbols. Each one is
+stated as a concrete failing case. The table gives the
 failing case, its severity, the fix that the specification adopted (or the
 reason for none) and the bench run or flow run that covers it. Bench runs are
 named by their plusargs, as listed in the Mummichog-EQ verification plan.

@@ -9,7 +9,7 @@ Mummichog-EQ verification plan
 1. Testbench
 ============
 
-The block is verified at its ports by one self-checking testbench,
+The block is tested at its ports by one self-checking testbench,
 ``mummichog_eq_tb``, which holds the top as ``dut`` and runs under Verilator
 (``--binary --timing``). The expected results come from the reference model
 in Python (``model/mummichog_eq_model.py``), which implements section 5 of the

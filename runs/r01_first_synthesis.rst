@@ -50,4 +50,4 @@ rather than cutting or padding the design.
 A synthesis with the flow's other ABC script was not run on the whole top.
 Unit synthesis with plain ``abc -D 8700`` gave about 30% fewer cells for the
 ACS arrays and the branch-metric units, with every unit path below 4.8 ns
-before wires. This is an open lead for the cell count.
+before wires, so the other script remains open for the cell count.
