@@ -27,6 +27,7 @@ r05    6      global       54,415       -0.06     -0.10     +0.060    6,063  not
 r06    6      global       54,512       0.000     0.000     +0.060    3,842  not run     859,162
               route
 r07    6      placement    51,909       -0.027    -0.027    n/a       n/a    not run     n/a
+r08    6      placement    n/a          +0.015    0.000     -0.330    n/a    not run     775,132
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -38,6 +39,11 @@ Run r07 is a placement of the RTL with eight sample copies per branch-metric
 unit (commit ``ddb2f2d``), made on 3 threads in a build folder of its own.
 Its worst path starts at a capture register of the SRAM read data and ends
 at a backward branch-metric register.
+
+Run r08 is the placement that ``make ci`` made in a clean clone of commit
+``14f8e7b`` (16 minutes for the whole CI run), read with ``make
+placed-timing``. Its placed-design check passed every item at 52.0%
+utilization, with chains of 618 or 619 registers.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the

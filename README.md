@@ -17,8 +17,8 @@ registers in red, and TopMetal1 straps.
 global routing does not converge yet, so there is no routed database, GDS or
 final netlist, and the whole sign-off ends SIGNOFF OPEN with every check that
 reads them listed in `signoff/pending`. The figures below come from commit
-`14f8e7b`: flow runs r04 (placement), r06 (clock tree) and r07 (placement of
-the RTL with sample copies), and the bench on that commit.
+`14f8e7b`: flow runs r04 (placement), r06 (clock tree), r08 (placement of
+that commit by `make ci` in a clean clone), and the bench on that commit.
 
 ## Targets and measured results
 
@@ -27,7 +27,7 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func, slow corner | 8.70 ns | setup WNS -0.027 ns at placement; +0.004 ns after the clock tree (placement parasitics) | r07, r06 |
+| Clock, func, slow corner | 8.70 ns | setup WNS +0.015 ns at placement of this commit's RTL; +0.004 ns after the clock tree of the earlier RTL (placement parasitics) | r08, r06 |
 | Clock, shift | 40.0 ns | setup WNS +25.2 ns after the clock tree | r06 |
 | Hold, slow and fast | >= 0 | func +0.068 / +0.058 ns; shift -0.147 / -0.098 ns (reset removal) | r06 |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
@@ -60,8 +60,8 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   functional constraints only).
 - The whole `signoff run` with a routed database, and the project's routed
   checks on it (`make signoff`).
-- The flow run from synthesis with the sample copies (r07 was a trial
-  placement only).
+- The clock tree and routing of the RTL with the sample copies (r08 was
+  taken to placement only).
 
 ## Tools
 
