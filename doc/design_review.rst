@@ -10,7 +10,8 @@ Mummichog-EQ design review
 ===========
 
 The findings below were raised against the plan before any RTL was written,
-and in a second pass on the set handling and the known symbols. Each one is
+in a second pass on the set handling and the known symbols, and (L1) by the
+first global routes. Each one is
 stated as a concrete failing case. The table gives the
 failing case, its severity, the fix that the specification adopted (or the
 reason for none) and the bench run or flow run that covers it. Bench runs are
@@ -122,3 +123,17 @@ named by their plusargs, as listed in the Mummichog-EQ verification plan.
        metrics are loaded with 0 for the known state and ``2*BMMAX`` for
        the others (specification, sections 5.4 and 5.5).
      - ``test=known_pinning``
+   * - L1
+     - high
+     - The plan stacked ``u_bank_a0`` on the centroid store and ``u_bank_a2``
+       on ``u_bank_b2``, back to back and flush with the core edge. Macro k
+       of both banks takes the same write slice, so its nets and the read
+       paths ran between pin bands on opposite sides of a stack, which
+       blocks Metal2 to Metal4 and has one open end. Global routing left
+       3,770 to 6,063 overflows, most of them over the stacks.
+     - The banks stand in three facing pairs, A over B with both pin rows on
+       one band, each a routing channel in from the side edge so that its
+       band opens at both ends, and the centroid store alone in the
+       south-west corner (specification, section 9). Flush pairs without
+       the channel (run r09) still overflowed over the macros.
+     - global route of runs r09 and r10

@@ -417,6 +417,45 @@ crosses it.
 Sample and configuration ports are on the west edge, LLR ports on the east
 edge, and clock, reset, scan and status ports on the north edge.
 
+The six bank SRAMs stand in three pairs, one for each 64-bit slice of the
+bank word. In each pair the bank A macro is above in N, with its pins on its
+south edge, and the bank B macro is below in FS, with its pins on its north
+edge. Both pin rows face one band of 102.06 um (27 rows). The write data,
+which both banks take from the same slice, then joins pins that stand
+opposite each other, and the bank select after the read capture sends a
+single slice out of the band. Each pair stands 40.32 um in from the side
+core edge, and that channel is kept free of cells, so that each band can be
+left at both ends. Slice 2 holds the sample for the backward branch metrics,
+so its pair is the north-east one, nearest the backward array. The macros
+are placed as the table shows.
+
+=============================  ===========  ==================================================
+Macro                          Orientation  Place
+=============================  ===========  ==================================================
+``u_buf.u_bank_a0.u_macro``    N            north edge, one channel in from the west edge
+``u_buf.u_bank_b0.u_macro``    FS           one band under ``u_bank_a0``
+``u_buf.u_bank_a2.u_macro``    N            north edge, one channel in from the east edge
+``u_buf.u_bank_b2.u_macro``    FS           one band under ``u_bank_a2``
+``u_buf.u_bank_a1.u_macro``    N            one band above ``u_bank_b1``
+``u_buf.u_bank_b1.u_macro``    FS           south edge, one channel in from the east edge
+``u_cstore.u_sram.u_macro``    FS           south-west corner, pins north under the keep-out
+=============================  ===========  ==================================================
+
+The forward cluster and its slice array lie between the keep-out and
+``u_bank_b0``, with the west ports at that height. The backward cluster and
+its slice array lie in the middle column, between the keep-out and the north
+edge. The combiner and the output FIFO lie between the two east pairs,
+beside the east ports.
+
+The plan's first arrangement stacked two macros back to back at each of the
+west and east edges. Global routing did not converge on it (runs r05 and
+r06), because each stack blocks Metal2 to Metal4 and stood flush with the
+core edge, so the nets between its two pin bands had a single way round.
+Facing pairs flush with the edge did no better (run r09), because logic
+placed in a band and logic behind a macro were again joined over the macro
+(design review, finding L1).
+
+
 10. Scan and test
 =================
 

@@ -221,13 +221,13 @@ check pin_sides {
 # ---------------------------------------------------------------- macros
 # Orientation and place of each SRAM; FS (odb MX) turns the pin edge north.
 set macro_plan {
-  u_buf.u_bank_b0.u_macro   MX {west south}
-  u_buf.u_bank_b1.u_macro   MX {east south}
-  u_buf.u_bank_a1.u_macro   R0 {east north}
-  u_buf.u_bank_a2.u_macro   MX {east}
-  u_buf.u_bank_b2.u_macro   R0 {east}
-  u_buf.u_bank_a0.u_macro   MX {west}
-  u_cstore.u_sram.u_macro   R0 {west}
+  u_buf.u_bank_a0.u_macro   R0 {north}
+  u_buf.u_bank_b0.u_macro   MX {}
+  u_buf.u_bank_a2.u_macro   R0 {north}
+  u_buf.u_bank_b2.u_macro   MX {}
+  u_buf.u_bank_a1.u_macro   R0 {}
+  u_buf.u_bank_b1.u_macro   MX {south}
+  u_cstore.u_sram.u_macro   MX {west south}
 }
 
 check macros {

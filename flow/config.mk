@@ -8,7 +8,8 @@ export DESIGN_NAME     = mummichog_eq
 export DESIGN_NICKNAME = mummichog_eq
 export PLATFORM        = ihp-sg13g2
 export FLOW_VARIANT   ?= base
-export NUM_CORES       = 8
+# Every run since r10 uses 5 threads, so that results repeat exactly
+export NUM_CORES       = 5
 
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -57,7 +58,9 @@ export REMOVE_ABC_BUFFERS = 1
 # neither CORE_UTILIZATION nor DIE_AREA is set here.
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT_TARGET      = 1.6
-export PLACEMENT_GROWTH        = 1.12
+# Growth from synthesis (scan included) to the clock-tree database: 1.12
+# at placement and 6.3% more for the tree and hold buffers (r09).
+export PLACEMENT_GROWTH        = 1.19
 
 export PRE_FLOORPLAN_TCL   = flow/outline.tcl
 export MAKE_TRACKS         = flow/tracks.tcl
@@ -83,11 +86,10 @@ export POST_DETAIL_PLACE_TCL         = flow/repair_placed.tcl
 export SLEW_MARGIN = 60
 export CAP_MARGIN  = 50
 
-# Scan flows on this kit have run only with timing-driven global
-# placement off. Routability-driven placement took five times as long
-# (254 s against 49 s) and is left to the routing stage's experiments.
+# Routability-driven placement moves logic out of the SRAM pair bands,
+# whose nets otherwise crossed the macros in global routing (r10).
 export GPL_TIMING_DRIVEN      = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 
 export SKIP_REPORT_METRICS = 1
@@ -97,6 +99,11 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
+
+# Left to itself the builder made every clock buffer sg13g2_buf_16
+# (1,709 of them, 2.3% of the core, r06), though no net of the tree has
+# more than 8 sinks. sg13g2_buf_8 has half the area.
+export CTS_BUF_LIST = sg13g2_buf_8
 
 # Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC
 # so that the port budgets follow the built tree. The tree builder puts

@@ -31,6 +31,18 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing_helper -hold
 
+# ---------------------------------------------------------------- hold in shift mode
+# In shift the synchronizer is bypassed and rst_n is a scan input with a
+# removal check at its two stages, which the func SDC drops. With the
+# bypass selected and that exception lifted, the timing of rst_n is the
+# shift SDC's (same port budget). Both are put back afterwards.
+set_case_analysis 1 [get_ports test_mode]
+unset_path_exceptions -hold -from [get_ports rst_n]
+report_worst_slack -min
+repair_timing_helper -hold
+unset_case_analysis [get_ports test_mode]
+set_false_path -hold -from [get_ports rst_n]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

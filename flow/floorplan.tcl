@@ -16,12 +16,9 @@ set core_height [expr {$core_top - $core_bottom}]
 set row_height  3.78
 set site_width  0.48
 
-set north_band   120.0
+set pair_band    102.06
+set channel      40.32
 set min_band     60.0
-
-proc snap {value pitch origin} {
-  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
-}
 
 # ---------------------------------------------------------------- macros by query
 set macros {}
@@ -55,42 +52,48 @@ proc put_macro {inst x y orient} {
 
 lassign [macro_size [dict get $macros u_buf.u_bank_a0.u_macro]] bank_width bank_height
 lassign [macro_size [dict get $macros u_cstore.u_sram.u_macro]] store_width store_height
-set core_mid [snap [expr {$core_bottom + $core_height / 2}] $row_height $core_bottom]
-set east_x   [expr {$core_right - $bank_width}]
+set west_x [expr {$core_left + $channel}]
+set east_x [expr {$core_left + floor(($core_right - $channel - $bank_width - $core_left) / $site_width) * $site_width}]
 
-# ---------------------------------------------------------------- west column
+# ---------------------------------------------------------------- bank pairs
 # Every SRAM has its pins on its south edge in N; FS turns them north.
-# u_bank_b0 in the south-west corner faces the band under the keep-out.
-# u_bank_a0 over the centroid store, back to back, under the north band.
-put_macro [dict get $macros u_buf.u_bank_b0.u_macro] $core_left $core_bottom FS
+# Macro k of bank A and macro k of bank B take the same write-data slice,
+# so each pair faces one band: A above in N, B below in FS. The write bus
+# then joins pins that stand opposite each other, and the bank select
+# after the read capture sends one slice out of the band.
+#
+# Each pair stands a routing channel in from the side core edge. Flush
+# with the edge, a band had one open end, and nets from the band to logic
+# behind a macro were routed over it (r09: 7,602 overflows on gcells of
+# no capacity, at iteration 5).
+set upper_y   [expr {$core_top - $bank_height}]
+set lower_y   [expr {$upper_y - $pair_band - $bank_height}]
+set south_a_y [expr {$core_bottom + $bank_height + $pair_band}]
 
-set bank_a0_y [snap [expr {$core_top - $north_band - $bank_height}] $row_height $core_bottom]
-set store_y   [expr {$bank_a0_y - $store_height}]
-put_macro [dict get $macros u_buf.u_bank_a0.u_macro] $core_left $bank_a0_y FS
-put_macro [dict get $macros u_cstore.u_sram.u_macro] $core_left $store_y   N
-
-# ---------------------------------------------------------------- east column
+# Slice 2 holds the sample, so its pair is the one nearer the backward array
+put_macro [dict get $macros u_buf.u_bank_a0.u_macro] $west_x $upper_y   N
+put_macro [dict get $macros u_buf.u_bank_b0.u_macro] $west_x $lower_y   FS
+put_macro [dict get $macros u_buf.u_bank_a2.u_macro] $east_x $upper_y   N
+put_macro [dict get $macros u_buf.u_bank_b2.u_macro] $east_x $lower_y   FS
+put_macro [dict get $macros u_buf.u_bank_a1.u_macro] $east_x $south_a_y N
 put_macro [dict get $macros u_buf.u_bank_b1.u_macro] $east_x $core_bottom FS
-put_macro [dict get $macros u_buf.u_bank_a1.u_macro] $east_x [expr {$core_top - $bank_height}] N
-put_macro [dict get $macros u_buf.u_bank_b2.u_macro] $east_x [expr {$core_mid - $bank_height}] N
-put_macro [dict get $macros u_buf.u_bank_a2.u_macro] $east_x $core_mid FS
 
-# ---------------------------------------------------------------- north band over the west column
-# The band above u_bank_a0 ends at the west core edge, and the stack of
-# u_bank_a0 and the centroid store below it blocks Metal2 to Metal4, so
-# every net of a cell placed there must leave through the band's east
-# end. Filled with logic, the pocket overflowed global routing by a few
-# thousand (124 nets forced across the macros). A soft blockage keeps
-# the placer out of its western part and leaves it to the SRAM wires;
-# repair buffers may still go there.
-set pocket_open 200.0
-set pocket_right [expr {$core_left + $bank_width - $pocket_open}]
-set pocket_bottom [expr {$bank_a0_y + $bank_height}]
-set pocket [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($pocket_bottom * $dbu)}] \
-              [expr {round($pocket_right * $dbu)}] [expr {round($core_top * $dbu)}]]
-$pocket setSoft
-utl::info FLW 917 [format "Soft blockage over the north band (%.2f, %.2f)-(%.2f, %.2f)" \
-  $core_left $pocket_bottom $pocket_right $core_top]
+# ---------------------------------------------------------------- centroid store
+# South-west corner, pins north into the band under the keep-out
+put_macro [dict get $macros u_cstore.u_sram.u_macro] $core_left $core_bottom FS
+
+# ---------------------------------------------------------------- routing channels
+# Kept free of cells beside each pair, from its lower to its upper edge
+proc block_placement {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  utl::info FLW 918 [format "Placement blockage (%.2f, %.2f)-(%.2f, %.2f)" $x0 $y0 $x1 $y1]
+}
+block_placement $core_left $lower_y $west_x $core_top
+block_placement [expr {$east_x + $bank_width}] $lower_y $core_right $core_top
+block_placement [expr {$east_x + $bank_width}] $core_bottom $core_right [expr {$south_a_y + $bank_height}]
 
 # ---------------------------------------------------------------- keep-out
 # A square of 7% of the core, centred 30% in from the west core edge and
@@ -121,19 +124,20 @@ utl::info FLW 913 [format "Keep-out %.2f x %.2f um at (%.2f, %.2f)-(%.2f, %.2f)"
 
 # ---------------------------------------------------------------- checks
 # Bands in front of pin edges and clear of the keep-out
-set band_under_keepout [expr {$keepout_bottom - ($core_bottom + $bank_height)}]
-set band_east_south    [expr {$core_mid - $bank_height - ($core_bottom + $bank_height)}]
-set band_east_north    [expr {$core_top - $bank_height - ($core_mid + $bank_height)}]
-set band_store         [expr {$store_y - $keepout_top}]
+set band_under_keepout [expr {$keepout_bottom - ($core_bottom + $store_height)}]
+set band_forward       [expr {$lower_y - $keepout_top}]
+set band_east_middle   [expr {$lower_y - ($south_a_y + $bank_height)}]
+set middle_column      [expr {$east_x - ($west_x + $bank_width)}]
 foreach {label band} [list "under the keep-out" $band_under_keepout \
-                           "east, south of u_bank_b2" $band_east_south \
-                           "east, north of u_bank_a2" $band_east_north \
-                           "above the keep-out, under the store" $band_store] {
+                           "between the keep-out and u_bank_b0" $band_forward \
+                           "between the east pairs" $band_east_middle \
+                           "inside each pair" $pair_band] {
   utl::info FLW 914 [format "Band %s: %.1f um" $label $band]
   if {$band < $min_band} {
     utl::error FLW 915 [format "band %s is %.1f um, under %.0f um" $label $band $min_band]
   }
 }
-if {$east_x - ($core_left + $bank_width) < 16 * 40.0} {
+utl::info FLW 914 [format "Middle column: %.1f um" $middle_column]
+if {$middle_column < 16 * 40.0} {
   utl::error FLW 916 "middle column is narrower than the backward slice array"
 }

@@ -13,11 +13,7 @@ proc put_box {handle kind box} {
 
 put_box $boxes die  [$block getDieArea]
 put_box $boxes core [$block getCoreArea]
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    put_box $boxes keepout [$blockage getBBox]
-  }
-}
+put_box $boxes keepout [[lindex [$block getObstructions] 0] getBBox]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {

@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
 
 # ---------------------------------------------------------------- derivation
 # ABC's buffers are removed at the floorplan, so they are left out.
-# Scan replacement adds its exact area; placement repair (port buffers,
-# fanout trees, ties, setup repair) adds PLACEMENT_GROWTH, as measured.
+# Scan replacement adds its exact area; placement repair, the clock tree
+# and hold repair add PLACEMENT_GROWTH, as measured.
 set target_util [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set aspect      $::env(CORE_ASPECT_TARGET)
 set growth      $::env(PLACEMENT_GROWTH)

@@ -13,16 +13,13 @@ proc macro_box {name} {
                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout_top [expr {[[$blockage getBBox] yMax] / double($dbu)}]
-  }
-}
-lassign [macro_box u_cstore.u_sram.u_macro]   - store_bottom - -
-lassign [macro_box u_buf.u_bank_b1.u_macro]   - - - bank_b1_top
+# The keep-out is the only area with obstructions
+set keepout_top [expr {[[[lindex [$block getObstructions] 0] getBBox] yMax] / double($dbu)}]
+lassign [macro_box u_buf.u_bank_b0.u_macro]   - bank_b0_bottom - -
+lassign [macro_box u_buf.u_bank_a1.u_macro]   - - - bank_a1_top
 lassign [macro_box u_buf.u_bank_b2.u_macro]   - bank_b2_bottom - -
 lassign [macro_box u_buf.u_bank_a0.u_macro]   - - west_column -
-lassign [macro_box u_buf.u_bank_a1.u_macro]   east_column - - -
+lassign [macro_box u_buf.u_bank_a2.u_macro]   east_column - - -
 
 proc ports {patterns} {
   set names {}
@@ -38,13 +35,13 @@ proc ports {patterns} {
 # At the height of the forward cluster
 set west [ports {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tdata[*]}]
 set_io_pin_constraint -pin_names $west -group -order \
-  -region [format "left:%.2f-%.2f" $keepout_top $store_bottom]
+  -region [format "left:%.2f-%.2f" $keepout_top $bank_b0_bottom]
 
 # ---------------------------------------------------------------- east: LLR stream
-# In the band under the back-to-back pair, beside the combiner
+# Between the two east pairs, beside the combiner
 set east [ports {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser[*] m_axis_tdata[*]}]
 set_io_pin_constraint -pin_names $east -group -order \
-  -region [format "right:%.2f-%.2f" $bank_b1_top $bank_b2_bottom]
+  -region [format "right:%.2f-%.2f" $bank_a1_top $bank_b2_bottom]
 
 # ---------------------------------------------------------------- north: clock, reset, scan, status
 # Over the middle column, clock in the centre

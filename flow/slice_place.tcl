@@ -49,28 +49,25 @@ foreach inst [$block getInsts] {
     dict set macro_box [$inst getName] [$inst getBBox]
   }
 }
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout [$blockage getBBox]
-  }
-}
+# The keep-out is the only area with obstructions
+set keepout [[lindex [$block getObstructions] 0] getBBox]
 set keepout_top [expr {[$keepout yMax] / double($dbu)}]
-set store_bottom  [expr {[[dict get $macro_box u_cstore.u_sram.u_macro] yMin] / double($dbu)}]
+set pair_bottom   [expr {[[dict get $macro_box u_buf.u_bank_b0.u_macro] yMin] / double($dbu)}]
 set west_column   [expr {[[dict get $macro_box u_buf.u_bank_a0.u_macro] xMax] / double($dbu)}]
-set east_column   [expr {[[dict get $macro_box u_buf.u_bank_a1.u_macro] xMin] / double($dbu)}]
-set north_macro   [expr {[[dict get $macro_box u_buf.u_bank_a0.u_macro] yMax] / double($dbu)}]
+set east_column   [expr {[[dict get $macro_box u_buf.u_bank_a2.u_macro] xMin] / double($dbu)}]
 
 set rows_per_column [expr {$metric_width + 4 * $branch_width}]
 set column_height   [expr {$rows_per_column * $row_height}]
 set array_width     [expr {15 * $column_pitch}]
 
 # Forward array: west end of the forward cluster, between the keep-out
-# and the centroid store. Backward array: middle column, above the
-# keep-out, centred between it and the north band.
+# and the west bank pair. Backward array: middle column, at the same
+# height. Higher up, it stood in front of the mouths of both northern
+# pair bands (r10).
 set forward_x  [expr {$core_left + $west_margin}]
-set forward_y  [expr {($keepout_top + $store_bottom - $column_height) / 2}]
+set forward_y  [expr {($keepout_top + $pair_bottom - $column_height) / 2}]
 set backward_x [expr {($west_column + $east_column - $array_width) / 2}]
-set backward_y [expr {($keepout_top + $north_macro - $column_height) / 2}]
+set backward_y $forward_y
 
 # ---------------------------------------------------------------- rows
 proc row_at {y} {
