@@ -119,6 +119,9 @@ export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 
 # ---------------------------------------------------------------- routing and finishing
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/grt_repair.tcl
+
 # The platform's list also holds decap cells; the row ends are filled
 # with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
