@@ -7,6 +7,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(EQ_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- tree buffers beside the SRAMs
+source flow/clock_sides.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- tree report
