@@ -119,8 +119,7 @@ export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 
 # ---------------------------------------------------------------- routing and finishing
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = flow/grt_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_setup_only.tcl
 
 # The platform's list also holds decap cells; the row ends are filled
 # with plain fill cells only.
