@@ -28,6 +28,10 @@ r06    6      global       54,512       0.000     0.000     +0.060    3,842  not
               route
 r07    6      placement    51,909       -0.027    -0.027    n/a       n/a    not run     n/a
 r08    6      placement    n/a          +0.015    0.000     -0.330    n/a    not run     775,132
+r09    6      global       55,561       +0.004    0.000     +0.065    8,995  not run     828,682
+              route
+r10    6      global       55,940       +0.003    0.000     +0.055    0      not run     834,929
+              route
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -44,6 +48,16 @@ Run r08 is the placement that ``make ci`` made in a clean clone of commit
 ``14f8e7b`` (16 minutes for the whole CI run), read with ``make
 placed-timing``. Its placed-design check passed every item at 52.0%
 utilization, with chains of 618 or 619 registers.
+
+For r09 and r10 the cells and area are those of the database after the
+clock tree (r09) and after global route with its repair (r10). Slack is
+read on the clock-tree database with placement parasitics, except r10's
+setup, which is the flow's figure at global route. Hold is the worst of
+both modes and corners after the clock-tree stage's repair. The overflow of
+r09 is the count after 5 extra iterations (the run was stopped in the
+sixth). The trials of r10 that did not converge are given in its record.
+In r10 the cells and the 951,104 um2 of macros fill 52.2% of the
+3,419,582 um2 core after global route.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -63,5 +77,7 @@ Record                                  Decision
 ``r04_placement.rst``                   trial netlist placed within 5% of the period
 ``r05_clock_tree.rst``                  setup repaired in func, hold with the test pins free
 ``r06_north_band.rst``                  soft blockage over the band above the west SRAMs
+``r09_facing_pairs.rst``                facing SRAM pairs; buf_8 clock tree; shift reset hold
+``r10_global_route.rst``                pairs off the edge, routability-driven placement
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

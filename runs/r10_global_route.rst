@@ -94,8 +94,45 @@ placement and the lighter adjustments. Its placed design passed the
 placed-design check at 50.5% utilization. Trial M ran on 5 threads, and
 ``NUM_CORES`` is pinned to 5 so that the flow repeats it.
 
-4. Not run
-==========
+4. Main run
+===========
 
-Detailed routing was run on trial M only (see the run table). The other
-trials were stopped in global routing and were not timed.
+The main run of r10 repeated trial M from the floorplan with the committed
+scripts (the power-grid database was identical byte for byte) and took it
+further. Three faults came up on the way.
+
+- The flow's repair at global route first repaired setup to +0.002 ns and
+  then hold, whose misses read up to -0.70 ns with global-route parasitics.
+  Its buffers at the SRAM data pins overflowed the incremental route that
+  followed, and the stage stopped after 41 minutes (GRT-0232).
+- The hold misses came from the clock tree. The builder had left the whole
+  subtree of a read-capture clock of ``u_bank_b0`` (15 buffers) about
+  200 um south of the macro, while the gate and the 64 registers stand in
+  the band north of it. Routed round the macro, the gate's output net read
+  0.205 pF with a 1.30 ns edge, and the capture registers' hold -0.80 ns.
+  ``flow/clock_sides.tcl`` now moves every tree buffer whose sinks lie
+  mostly across an SRAM from it to the centre of those sinks before the
+  repair (119 buffers), and none is left across a macro afterwards.
+  ``-obstruction_aware`` did not change the tree.
+- With the flow's repair skipped and a repair hook after global route, the
+  hook stopped with EST-0104 (inconsistent parasitics) after the antenna
+  step. The flow's repair now runs with its timing helper held to setup
+  (``flow/grt_setup_only.tcl``), and hold is repaired on the clock tree
+  only.
+
+The clock-tree database of the main run was timed in each mode and corner
+with placement parasitics (``make cts-timing``), as the table shows.
+
+======  ======  ===============  =========  ===============
+Mode    Corner  Setup WNS (ns)   TNS (ns)   Hold WNS (ns)
+======  ======  ===============  =========  ===============
+func    slow    -0.026           -0.026     +0.060
+func    fast    +2.617           0.000      +0.055
+shift   slow    +25.303          0.000      +0.060
+shift   fast    +27.782          0.000      +0.055
+======  ======  ===============  =========  ===============
+
+The tree has 2,102 ``sg13g2_buf_8`` (45,667 um2) and the stage added 376
+hold buffers. Global routing converged with no overflow, and its repair
+left setup at +0.003 ns with global-route parasitics, at 55,940 cells and
+52.2% utilization.

@@ -7,18 +7,19 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Placed layout of run r04](runs/layout_placed.png)
+![Layout of run r10](runs/layout_r10.png)
 
-The picture shows the placed database of run r04: SRAM macros in grey, the
+The picture shows the database of run r10 after global route: SRAM macros in grey, the
 monitor keep-out hatched, the slice-placed state-metric and branch-metric
 registers in red, and TopMetal1 straps.
 
-**Status: not signed off.** The design is placed and has a clock tree, but
-global routing does not converge yet, so there is no routed database, GDS or
-final netlist, and the whole sign-off ends SIGNOFF OPEN with every check that
-reads them listed in `signoff/pending`. The figures below come from commit
-`14f8e7b`: flow runs r04 (placement), r06 (clock tree), r08 (placement of
-that commit by `make ci` in a clean clone), and the bench on that commit.
+**Status: not signed off.** Run r10 (commit `86e301c`, flow from the
+committed scripts on 5 threads) is the first run through detailed
+routing: global route without overflow, and detailed route without
+violations after 4 iterations, before the flow's antenna rounds.
+The figures below come from that run, from its clock-tree database where
+it is so marked, and from the bench on the same commit. What the sign-off
+command has judged on it is listed under "What is open".
 
 ## Targets and measured results
 
@@ -27,21 +28,21 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func, slow corner | 8.70 ns | setup WNS +0.015 ns at placement of this commit's RTL; +0.004 ns after the clock tree of the earlier RTL (placement parasitics) | r08, r06 |
-| Clock, shift | 40.0 ns | setup WNS +25.2 ns after the clock tree | r06 |
-| Hold, slow and fast | >= 0 | func +0.068 / +0.058 ns; shift -0.147 / -0.098 ns (reset removal) | r06 |
+| Clock, func, slow corner | 8.70 ns | setup WNS -0.026 ns after the clock tree (placement parasitics), +0.003 ns at global route | r10 |
+| Clock, shift | 40.0 ns | setup WNS +25.3 ns after the clock tree | r10 |
+| Hold, slow and fast | >= 0 | func +0.060 / +0.055 ns, shift +0.060 / +0.055 ns after the clock tree (placement parasitics) | r10 |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 52,092 (BM_W = 6); 54,512 after the clock tree | r04, r06 |
-| Utilization | 52% | 52.1% placed; 54.9% after the clock tree | r04, r06 |
-| Outline | about 1.6:1 | core 2296.80 x 1436.40 um (1.60:1) | r04 |
-| Keep-out | 7% of core, no cells, no Metal1-5 | empty of cells and Metal1-5 | r06, own check |
-| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers, before routing) | r06, own check |
-| Scan | 8 chains, full scan | 8 chains of 605 or 606; shift simulation passes on the clock-tree netlist | r04, r06 |
-| Clock skew, insertion | measured | 0.523 ns, mean 2.838 ns (placement parasitics) | r06 |
-| Global-route overflow | 0 | 3,770 at best, over the back-to-back SRAM stacks | r06 |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Placed cells | about 32,000 | 52,979 placed, 55,940 after global route (BM_W = 6) | r10 |
+| Utilization | 52% | 50.5% placed, 52.2% after global route | r10 |
+| Outline | about 1.6:1 | core 2337.60 x 1462.86 um (1.60:1) | r10 |
+| Keep-out | 7% of core, no cells, no Metal1-5 | empty of cells, rows and Metal1-5 at placement | r10, own check |
+| Slice registers | within 2 rows and 5 um | 1,056 registers on their sites at placement | r10, own check |
+| Scan | 8 chains, full scan | 8 chains of 618 or 619 (4,947 registers) | r10, own check |
+| Global-route overflow | 0 | 0 | r10 |
+| Detailed-route violations | 0 | 0 after 4 iterations | r10 |
+| Static IR drop | 3% per rail | not judged yet | |
+| DRC, LVS | clean | not judged yet | |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -50,18 +51,16 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Global routing over the two back-to-back SRAM stacks, which sit flush with
-  the core edge, so nets between their pin bands have one way round
-  (`runs/r06_north_band.rst`). Detailed routing, antenna repair, fill and
-  GDS follow.
-- Utilization after the clock tree (54.9%) is above the 52% target, driven
-  by the clock buffers and hold buffers.
-- Reset removal in shift mode at the synchronizer (hold is repaired with the
-  functional constraints only).
-- The whole `signoff run` with a routed database, and the project's routed
-  checks on it (`make signoff`).
-- The clock tree and routing of the RTL with the sample copies (r08 was
-  taken to placement only).
+- The whole `signoff run` on the routed database of r10, and the
+  project's routed checks on it (`make signoff`). Every check that needs the
+  final database stands in `signoff/pending` until it has passed.
+- Hold after extraction. Hold is repaired on the clock tree only, because
+  the flow's hold repair at global route overflowed the incremental route
+  (`runs/r10_global_route.rst`). A routed ECO for what extraction still
+  shows is not written yet.
+- Setup after the clock tree reads -0.026 ns with placement parasitics and
+  +0.003 ns at global route, so it has no margin for extraction.
+- Clock skew and insertion delay of the r10 tree are not measured yet.
 
 ## Tools
 
