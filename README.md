@@ -14,12 +14,13 @@ monitor keep-out hatched, the slice-placed state-metric and branch-metric
 registers in red, and TopMetal1 straps.
 
 **Status: not signed off.** Run r10 (commit `86e301c`, flow from the
-committed scripts on 5 threads) is the first run through detailed
-routing: global route without overflow, and detailed route without
-violations after 4 iterations, before the flow's antenna rounds.
-The figures below come from that run, from its clock-tree database where
-it is so marked, and from the bench on the same commit. What the sign-off
-command has judged on it is listed under "What is open".
+committed scripts on 5 threads) is the first run routed to GDS: global
+route without overflow, detailed route without violations, no antenna
+violations. On its final database the sign-off command passes size,
+structure, crossings, equivalence, RTL match, antenna, placement,
+parasitics, corners, grid, macros, SDC, exceptions, constrained and
+power, and leaves slack, clocks and electrical open (`runs/r10_signoff.rst`).
+The figures below come from that run and from the bench on the same commit.
 
 ## Targets and measured results
 
@@ -28,19 +29,22 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func, slow corner | 8.70 ns | setup WNS -0.026 ns after the clock tree (placement parasitics), +0.003 ns at global route | r10 |
-| Clock, shift | 40.0 ns | setup WNS +25.3 ns after the clock tree | r10 |
-| Hold, slow and fast | >= 0 | func +0.060 / +0.055 ns, shift +0.060 / +0.055 ns after the clock tree (placement parasitics) | r10 |
+| Clock, func, slow corner | 8.70 ns | setup WNS -0.621 ns after extraction (161 endpoints) | r10, signoff |
+| Clock, shift | 40.0 ns | setup met after extraction | r10, signoff |
+| Hold, slow and fast | >= 0 | -0.411 ns slow, -0.371 ns fast after extraction (29 to 44 endpoints) | r10, signoff |
+| Clock-pin slew, typical | 150 ps | up to 997 ps (102 of 4,949 pins over) | r10, signoff |
+| Clock skew, insertion | measured | skew 1.138 ns, insertion 2.339 to 3.477 ns (mean 2.760 ns), slow corner, extracted | r10, `make check-routed` |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 52,979 placed, 55,940 after global route (BM_W = 6) | r10 |
-| Utilization | 52% | 50.5% placed, 52.2% after global route | r10 |
+| Placed cells | about 32,000 | 52,979 placed, 55,971 routed (BM_W = 6) | r10 |
+| Utilization | 52% | 52.2% routed (cells without fill, plus macros, over the core) | r10, `make check-routed` |
 | Outline | about 1.6:1 | core 2337.60 x 1462.86 um (1.60:1) | r10 |
-| Keep-out | 7% of core, no cells, no Metal1-5 | empty of cells, rows and Metal1-5 at placement | r10, own check |
-| Slice registers | within 2 rows and 5 um | 1,056 registers on their sites at placement | r10, own check |
-| Scan | 8 chains, full scan | 8 chains of 618 or 619 (4,947 registers) | r10, own check |
+| Keep-out | 7% of core, no cells, no Metal1-5 | 489.3 um square, no cells or Metal1-5 shapes | r10, `make check-routed` |
+| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r10, `make check-routed` |
+| Scan | 8 chains, full scan | 8 chains of 618 or 619; shift simulation of the final netlist passes | r10, `make scan-shift` |
+| Layers | Metal2-5 signals, no TopMetal2 | as required | r10, `make check-routed` |
 | Global-route overflow | 0 | 0 | r10 |
-| Detailed-route violations | 0 | 0 after 4 iterations | r10 |
+| Detailed-route violations | 0 | 0 | r10 |
 | Static IR drop | 3% per rail | not judged yet | |
 | DRC, LVS | clean | not judged yet | |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
@@ -51,16 +55,17 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- The whole `signoff run` on the routed database of r10, and the
-  project's routed checks on it (`make signoff`). Every check that needs the
-  final database stands in `signoff/pending` until it has passed.
-- Hold after extraction. Hold is repaired on the clock tree only, because
-  the flow's hold repair at global route overflowed the incremental route
-  (`runs/r10_global_route.rst`). A routed ECO for what extraction still
-  shows is not written yet.
-- Setup after the clock tree reads -0.026 ns with placement parasitics and
-  +0.003 ns at global route, so it has no margin for extraction.
-- Clock skew and insertion delay of the r10 tree are not measured yet.
+- Setup after extraction (-0.621 ns), in the data path from the slice-2
+  read capture to the backward branch-metric registers.
+- Hold after extraction and clock-pin slew: some tree leaf nets have
+  edges near 1 ns after routing, which delay their registers' clocks by up
+  to 1 ns. Hold is repaired on the clock tree only, and no routed ECO
+  exists yet.
+- The slew limit on 9 pins (test enables of the forward clock gates).
+- Clock skew of 1.138 ns against the project's own 0.50 ns band.
+- The gate-level bench on the final netlist, the routing check, static IR
+  drop, DRC and LVS by the sign-off command, which had not ended when this
+  README was written; they stand in `signoff/pending`.
 
 ## Tools
 
