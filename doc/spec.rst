@@ -392,22 +392,28 @@ standard-cell area (no fill, decap or tap) plus macro area over the core
 area. It is derived from the first synthesis and fixed at RTL freeze.
 
 The outline is derived from the measured area as follows. The figures come
-from flow run r04 at BM_W = 6 and are recomputed at every run until RTL
-freeze.
+from flow run r10 at BM_W = 6, where the growth factor covers placement
+repair, the clock tree and hold repair (measured in r09).
 
 ========================================  ==============
 Quantity                                  Value
 ========================================  ==============
-logic cells after synthesis, no buffers   610,972 um2
-scan register replacement (4,844)         70,312 um2
-growth from synthesis to placement        1.12
-placed standard cells, estimate           763,038 um2
+logic cells after synthesis, no buffers   621,608 um2
+scan register replacement (4,947)         71,807 um2
+growth from synthesis to the clock tree   1.19
+standard cells, estimate                  825,163 um2
 SRAM macros                               951,104 um2
 utilization                               52%
-core area                                 3,296,425 um2
-core, 1.6:1                               2296.80 x 1436.40 um
-die                                       2316.96 x 1459.08 um
+core area                                 3,415,898 um2
+core, 1.6:1                               2337.60 x 1462.86 um
+die                                       2357.76 x 1485.54 um
 ========================================  ==============
+
+The routed standard cells of r10, without fill, cover 835,098 um2, and
+with the macros fill 52.2% of that core. At exactly 52% and 1.6:1 the
+routed area gives a core of 3,435,004 um2, about 2344.4 x 1465.2 um, and a
+die of about 2364.5 x 1487.9 um with the same margins. The outline is
+fixed at RTL freeze from the run that closes timing.
 
 The monitor keep-out is a square of 7% of the core area, centred 30% of the
 core width from the west core edge and 35% of the core height from the south

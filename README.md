@@ -43,6 +43,7 @@ measured so far, with the run that produced it.
 | Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r10, `make check-routed` |
 | Scan | 8 chains, full scan | 8 chains of 618 or 619; shift simulation of the final netlist passes | r10, `make scan-shift` |
 | Layers | Metal2-5 signals, no TopMetal2 | as required | r10, `make check-routed` |
+| Controls after reset (four-state) | no unknown | none unknown for 200 cycles in the final netlist | r10, `make reset-xcheck` |
 | Global-route overflow | 0 | 0 | r10 |
 | Detailed-route violations | 0 | 0 | r10 |
 | Static IR drop | 3% per rail | not judged yet | |
