@@ -28,9 +28,12 @@ removed.
 
 .. code-block:: text
 
-   PASS  size       structure  crossings  equiv  rtl  antenna  placement
-         parasitics corners    grid       macros exceptions  constrained
-         sdc        power
+   PASS  size       structure  crossings  equiv  rtl  routing  antenna
+         placement  parasitics corners    grid   macros   ir   exceptions
+         constrained  sdc  power
+
+   ir: Percentage drop : 0.13 % (VDD), 0.16 % (VSS), supplies at the TopMetal1 pins
+   figures: cell_area_um2=8.351e+05 wire_length_um=4.6241e+06 power_mw=94.9
 
 The open checks read as follows.
 
@@ -79,5 +82,5 @@ them, and then mend the remaining setup and hold misses with a routed ECO.
 5. Not run
 ==========
 
-The gate-level bench on the final netlist, the routing check, static IR
-drop, DRC and LVS had not ended when this record was written.
+The gate-level bench on the final netlist was not run on r10. DRC and LVS
+had not ended when this record was written.

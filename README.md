@@ -17,9 +17,9 @@ registers in red, and TopMetal1 straps.
 committed scripts on 5 threads) is the first run routed to GDS: global
 route without overflow, detailed route without violations, no antenna
 violations. On its final database the sign-off command passes size,
-structure, crossings, equivalence, RTL match, antenna, placement,
-parasitics, corners, grid, macros, SDC, exceptions, constrained and
-power, and leaves slack, clocks and electrical open (`runs/r10_signoff.rst`).
+structure, crossings, equivalence, RTL match, routing, antenna,
+placement, parasitics, corners, grid, macros, IR drop, SDC, exceptions,
+constrained and power, and leaves slack, clocks and electrical open (`runs/r10_signoff.rst`).
 The figures below come from that run and from the bench on the same commit.
 
 ## Targets and measured results
@@ -46,7 +46,7 @@ measured so far, with the run that produced it.
 | Controls after reset (four-state) | no unknown | none unknown for 200 cycles in the final netlist | r10, `make reset-xcheck` |
 | Global-route overflow | 0 | 0 | r10 |
 | Detailed-route violations | 0 | 0 | r10 |
-| Static IR drop | 3% per rail | not judged yet | |
+| Static IR drop | 3% per rail | 0.13% VDD, 0.16% VSS (supplies at the TopMetal1 pins) | r10, signoff |
 | DRC, LVS | clean | not judged yet | |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
@@ -64,9 +64,9 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   exists yet.
 - The slew limit on 9 pins (test enables of the forward clock gates).
 - Clock skew of 1.138 ns against the project's own 0.50 ns band.
-- The gate-level bench on the final netlist, the routing check, static IR
-  drop, DRC and LVS by the sign-off command, which had not ended when this
-  README was written; they stand in `signoff/pending`.
+- The gate-level bench on the final netlist, DRC and LVS by the sign-off
+  command, which had not ended when this README was written; they stand
+  in `signoff/pending`.
 
 ## Tools
 
