@@ -15,7 +15,9 @@ no violations after four iterations and two antenna rounds (1 h 29 min on
 5 threads), and the flow's antenna check found 0 net and 0 pin violations.
 The final database was judged with ``signoff run --only
 logic,layout,timing`` (``build/signoff_r10a``) and, once the GDS existed,
-``--only drc,lvs`` (``build/signoff_r10b``). The project's own routed check
+``--only drc,lvs`` (``build/signoff_r10b``), and ``--only gatesim``
+(``build/signoff_r10c``), in which the bench passed on the synthesized and
+the final netlist (24 of 25 items, the last being the stale pending row). The project's own routed check
 (``make check-routed``) ran on the same database.
 
 2. Checks
@@ -82,5 +84,4 @@ them, and then mend the remaining setup and hold misses with a routed ECO.
 5. Not run
 ==========
 
-The gate-level bench on the final netlist was not run on r10. DRC and LVS
-had not ended when this record was written.
+DRC and LVS had not ended when this record was written.

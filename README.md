@@ -19,7 +19,7 @@ route without overflow, detailed route without violations, no antenna
 violations. On its final database the sign-off command passes size,
 structure, crossings, equivalence, RTL match, routing, antenna,
 placement, parasitics, corners, grid, macros, IR drop, SDC, exceptions,
-constrained and power, and leaves slack, clocks and electrical open (`runs/r10_signoff.rst`).
+constrained, power and the gate-level bench, and leaves slack, clocks and electrical open (`runs/r10_signoff.rst`).
 The figures below come from that run and from the bench on the same commit.
 
 ## Targets and measured results
@@ -64,9 +64,8 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   exists yet.
 - The slew limit on 9 pins (test enables of the forward clock gates).
 - Clock skew of 1.138 ns against the project's own 0.50 ns band.
-- The gate-level bench on the final netlist, DRC and LVS by the sign-off
-  command, which had not ended when this README was written; they stand
-  in `signoff/pending`.
+- DRC and LVS by the sign-off command, which had not ended when this
+  README was written; they stand in `signoff/pending`.
 
 ## Tools
 
