@@ -7,9 +7,22 @@
 set ::clock_tree_built 1
 read_sdc $::env(EQ_FUNC_SDC)
 set_propagated_clock [all_clocks]
+source flow/rc_signoff.tcl
 
 # ---------------------------------------------------------------- tree buffers beside the SRAMs
 source flow/clock_sides.tcl
+
+# ---------------------------------------------------------------- far sinks behind buffers
+# Clock nets with sinks over 250 um apart get a buffer for each group of
+# up to 8 sinks within 70 um that lies over 60 um from the driver. On the
+# r10 tree (placement estimate, typical corner) this took the clock-pin
+# slews over 150 ps from 108 pins (worst 342 ps) to none (worst 103 ps)
+# with 384 buffers on 186 nets.
+set ::eq_leaf_span 250.0
+set ::eq_leaf_diameter 70.0
+set ::eq_leaf_reach 60.0
+source flow/clock_leaves.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- tree report
