@@ -21,6 +21,8 @@ if {![info exists ::eq_leaf_diameter]} { set ::eq_leaf_diameter 60.0 }
 if {![info exists ::eq_leaf_reach]}    { set ::eq_leaf_reach 50.0 }
 if {![info exists ::eq_leaf_span]}     { set ::eq_leaf_span 160.0 }
 if {![info exists ::eq_leaf_buffer]}   { set ::eq_leaf_buffer sg13g2_buf_8 }
+# repeaters on tree nets to far tree buffers: off unless set (eco.tcl)
+if {![info exists ::eq_trunk_reach]}   { set ::eq_trunk_reach 0.0 }
 
 namespace eval ::eq_leaves {
   variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -156,3 +158,60 @@ foreach candidate $eq_candidates {
   }
 }
 utl::info FLW 961 "$eq_added clock leaf buffers on $eq_rebuilt clock nets over $::eq_leaf_span um ($eq_diodes antenna diodes removed)"
+
+# ---------------------------------------------------------------- far tree buffers
+# A tree net whose loads are buffers far from its driver (r11: one level-4
+# net of a word gate carried 543 fF to three leaf buffers, whose inputs saw
+# a 0.87 ns delay) gets a repeater half way to each leaf buffer of this
+# script that lies over $::eq_trunk_reach um away, driving that buffer alone.
+set eq_repeaters 0
+if {$::eq_trunk_reach > 0} {
+  set eq_trunks {}
+  foreach net [$eq_block getNets] {
+    set driver [::eq_leaves::tree_driver $net]
+    if {$driver ne ""} { lappend eq_trunks [list $net $driver] }
+  }
+  foreach candidate $eq_trunks {
+    lassign $candidate net driver
+    set driver_at [::eq_leaves::centre $driver]
+    set far {}
+    set diodes {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { continue }
+      set inst [$term getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $inst
+        continue
+      }
+      if {![string match clkleaf* [$inst getName]]} { continue }
+      set at [::eq_leaves::centre $inst]
+      if {[::eq_leaves::distance $driver_at $at] > $::eq_trunk_reach} {
+        lappend far [list $term $at]
+      }
+    }
+    if {![llength $far]} { continue }
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr eq_diodes
+    }
+    foreach entry $far {
+      lassign $entry term at
+      set name clktrunk_$eq_repeaters
+      set buffer [odb::dbInst_create $eq_block $eq_master $name]
+      set new_net [odb::dbNet_create $eq_block ${name}_net]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $term disconnect
+      $term connect $new_net
+      set mx [expr {([lindex $driver_at 0] + [lindex $at 0]) / 2.0}]
+      set my [expr {([lindex $driver_at 1] + [lindex $at 1]) / 2.0}]
+      $buffer setLocation [expr {round($mx * $eq_dbu - [$eq_master getWidth] / 2)}] \
+                          [expr {round($my * $eq_dbu - [$eq_master getHeight] / 2)}]
+      $buffer setPlacementStatus PLACED
+      lappend ::eq_leaf_nets $new_net $net
+      incr eq_repeaters
+    }
+  }
+}
+utl::info FLW 962 "$eq_repeaters repeaters to clock-tree buffers over $::eq_trunk_reach um from their driver"

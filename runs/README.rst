@@ -32,6 +32,10 @@ r09    6      global       55,561       +0.004    0.000     +0.065    8,995  not
               route
 r10    6      global       55,940       +0.003    0.000     +0.055    0      not run     834,929
               route
+r10    6      routed,      55,971       -0.621    -29.495   -0.411    0      not ended   835,098
+              extracted
+r11    6      routed,      56,598       -0.639    -5.124    -0.485    0      not ended   850,137
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -59,6 +63,13 @@ sixth). The trials of r10 that did not converge are given in its record.
 In r10 the cells and the 951,104 um2 of macros fill 52.2% of the
 3,419,582 um2 core after global route.
 
+The rows "routed, extracted" are sign-off's reading of the final
+database (``signoff run --only timing``): slack with extracted parasitics,
+and hold after all repair, worst of both modes and corners. Their cells
+and area are those of the project's routed check. The DRC of r10 and r11
+had not ended when these rows were written. Run r11 restarts from r10's
+placement with commit ``43c7cd2`` (record ``r11_clock_leaves.rst``).
+
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
 figures shown. In r04 the cells and the 951,104 um2 of macros fill 52.1% of
@@ -79,5 +90,7 @@ Record                                  Decision
 ``r06_north_band.rst``                  soft blockage over the band above the west SRAMs
 ``r09_facing_pairs.rst``                facing SRAM pairs; buf_8 clock tree; shift reset hold
 ``r10_global_route.rst``                pairs off the edge, routability-driven placement
+``r10_signoff.rst``                     first sign-off reading of a routed database
+``r11_clock_leaves.rst``                clock leaves, sign-off parasitics; routed ECO trial
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

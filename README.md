@@ -11,16 +11,19 @@ SRAM macros.
 
 The picture shows the database of run r10 after global route: SRAM macros in grey, the
 monitor keep-out hatched, the slice-placed state-metric and branch-metric
-registers in red, and TopMetal1 straps.
+registers in red, and TopMetal1 straps. Run r11 keeps r10's floorplan and
+placement.
 
-**Status: not signed off.** Run r10 (commit `86e301c`, flow from the
-committed scripts on 5 threads) is the first run routed to GDS: global
-route without overflow, detailed route without violations, no antenna
-violations. On its final database the sign-off command passes size,
-structure, crossings, equivalence, RTL match, routing, antenna,
-placement, parasitics, corners, grid, macros, IR drop, SDC, exceptions,
-constrained, power and the gate-level bench, and leaves slack, clocks and electrical open (`runs/r10_signoff.rst`).
-The figures below come from that run and from the bench on the same commit.
+**Status: not signed off.** Run r11 (commit `43c7cd2`, base flow from the
+committed scripts on 5 threads, restarted from r10's placement) is routed to GDS with
+0 global-route overflow and 0 detailed-route violations. It adds buffers
+for the far sinks of small clock nets, repair with the parasitics that
+sign-off extracts, and scan-enable repair at global route
+(`runs/r11_clock_leaves.rst`). On its final database the sign-off command
+passes LVS and the clock-slew check that r10 missed, and leaves setup
+(-0.639 ns), hold (-0.485 ns) and one electrical net open; its DRC had not
+ended when this README was written. The figures below come from r11 unless
+the table names r10, and from the bench on the same commit.
 
 ## Targets and measured results
 
@@ -29,25 +32,25 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func, slow corner | 8.70 ns | setup WNS -0.621 ns after extraction (161 endpoints) | r10, signoff |
-| Clock, shift | 40.0 ns | setup met after extraction | r10, signoff |
-| Hold, slow and fast | >= 0 | -0.411 ns slow, -0.371 ns fast after extraction (29 to 44 endpoints) | r10, signoff |
-| Clock-pin slew, typical | 150 ps | up to 997 ps (102 of 4,949 pins over) | r10, signoff |
-| Clock skew, insertion | measured | skew 1.138 ns, insertion 2.339 to 3.477 ns (mean 2.760 ns), slow corner, extracted | r10, `make check-routed` |
+| Clock, func, slow corner | 8.70 ns | setup WNS -0.639 ns after extraction (35 endpoints, TNS -5.1 ns) | r11, signoff |
+| Clock, shift | 40.0 ns | setup met after extraction | r11, signoff |
+| Hold, slow and fast | >= 0 | -0.485 ns slow, -0.373 ns fast after extraction (53 to 89 endpoints) | r11, signoff |
+| Clock-pin slew, typical | 150 ps | 145.8 ps worst, 0 of 4,949 pins over | r11, signoff |
+| Clock skew, insertion | measured | skew 1.297 ns, insertion 2.528 to 3.825 ns (mean 2.920 ns), slow corner, extracted; 54 pins beyond the project's 0.50 ns band | r11, own routed check |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 52,979 placed, 55,971 routed (BM_W = 6) | r10 |
-| Utilization | 52% | 52.2% routed (cells without fill, plus macros, over the core) | r10, `make check-routed` |
+| Placed cells | about 32,000 | 52,979 placed (r10), 56,598 routed (BM_W = 6) | r11 |
+| Utilization | 52% | 52.7% routed (cells without fill, plus macros, over the core) | r11, own routed check |
 | Outline | about 1.6:1 | core 2337.60 x 1462.86 um (1.60:1) | r10 |
-| Keep-out | 7% of core, no cells, no Metal1-5 | 489.3 um square, no cells or Metal1-5 shapes | r10, `make check-routed` |
-| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r10, `make check-routed` |
+| Keep-out | 7% of core, no cells, no Metal1-5 | 489.3 um square, no cells or Metal1-5 shapes | r11, own routed check |
+| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r11, own routed check |
 | Scan | 8 chains, full scan | 8 chains of 618 or 619; shift simulation of the final netlist passes | r10, `make scan-shift` |
-| Layers | Metal2-5 signals, no TopMetal2 | as required | r10, `make check-routed` |
+| Layers | Metal2-5 signals, no TopMetal2 | as required | r11, own routed check |
 | Controls after reset (four-state) | no unknown | none unknown for 200 cycles in the final netlist | r10, `make reset-xcheck` |
-| Global-route overflow | 0 | 0 | r10 |
-| Detailed-route violations | 0 | 0 | r10 |
+| Global-route overflow | 0 | 0 | r11 |
+| Detailed-route violations | 0 | 0 | r11 |
 | Static IR drop | 3% per rail | 0.13% VDD, 0.16% VSS (supplies at the TopMetal1 pins) | r10, signoff |
-| DRC, LVS | clean | not judged yet | |
+| DRC, LVS | clean | LVS passes; DRC not ended at the time of writing | r11, signoff |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -56,16 +59,21 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Setup after extraction (-0.621 ns), in the data path from the slice-2
-  read capture to the backward branch-metric registers.
-- Hold after extraction and clock-pin slew: some tree leaf nets have
-  edges near 1 ns after routing, which delay their registers' clocks by up
-  to 1 ns. Hold is repaired on the clock tree only, and no routed ECO
-  exists yet.
-- The slew limit on 9 pins (test enables of the forward clock gates).
-- Clock skew of 1.138 ns against the project's own 0.50 ns band.
-- DRC and LVS by the sign-off command, which had not ended when this
-  README was written; they stand in `signoff/pending`.
+- Setup after extraction (-0.639 ns, 35 endpoints): SRAM read data of
+  the centroid store into the forward centroid registers.
+- Hold after extraction (-0.485 ns): scan inputs of word-gated centroid
+  registers. Their clock passes level-4 tree nets that reach far leaf
+  buffers (one carries 543 fF), which also spread the insertion delay
+  (the project's clock band fails with 54 pins).
+- One net over its load and slew limits (fanout4596, 718.7 fF).
+- The routed ECO stage (`flow/eco.tcl`, `make eco`) repairs these on the
+  extracted database (setup +0.05 ns and hold +0.03 ns in its own
+  reading), but its incremental detailed route does not converge: the
+  router takes up the existing wires (over 200,000 violations in its
+  first pass). It is therefore not part of `make signoff` yet.
+- DRC of the r11 GDS (the decks take over 2.5 hours on this machine) and
+  the gate-level, IR and power readings of r11 as listed in
+  `signoff/pending` and `runs/r11_clock_leaves.rst`.
 
 ## Tools
 
