@@ -85,3 +85,30 @@ costs 0.87 ns. The project's routed check on the base database passed
 utilization (52.7%), slices, keep-out, layers and TopMetal2 and failed
 the clock band: insertion 2.528 to 3.825 ns (mean 2.920 ns), skew
 1.297 ns, 54 pins beyond 0.50 ns of the mean.
+
+4. Sign-off of the base r11 database
+====================================
+
+``signoff run`` with every check but drc and lvs (``build/signoff_r11a``,
+-j 4) and, in a run of its own on the same files, drc and lvs
+(``build/signoff_r11d``):
+
+.. code-block:: text
+
+   PASS  lock design bench coverage mutants gatesim size equiv rtl structure
+         crossings placement macros grid routing antenna power ir corners
+         parasitics constrained exceptions sdc goals; lvs (11 of 11)
+   PASS  clocks    (its one failing item was the r10 pending row, since removed)
+   OPEN  slack     setup -0.63905 ns, hold -0.48482 ns (as above)
+   OPEN  electrical fanout4596/X 718.7 fF; wire4597/A 2.766 ns
+   OPEN  record    no row in runs/signoff.csv
+   N/A   frozen rebuilt levels faults
+
+   ir: 0.15008 % VDD, 0.16958 % VSS; power 95.97 mW (clock 13.81, SRAMs 34.07)
+   coverage 100 % lines (451), 100 % branches (190); mutants 28 of 30, 19 of 20
+   figures: placed_cells=56598 cell_area_um2=850137 utilisation_pct=52.67
+            wire_length_um=4637867 router_violations=0 clock_slew_ps=145.78
+
+The project's own checks on the same database: scan shift through all 8
+chains of the final netlist passes (5,085 bits), and the four-state reset
+simulation passes (``make scan-shift``, ``make reset-xcheck``).

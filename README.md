@@ -7,22 +7,24 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r10](runs/layout_r10.png)
+![Layout of run r11](runs/layout_r11.png)
 
-The picture shows the database of run r10 after global route: SRAM macros in grey, the
-monitor keep-out hatched, the slice-placed state-metric and branch-metric
-registers in red, and TopMetal1 straps. Run r11 keeps r10's floorplan and
-placement.
+The picture shows the final database of run r11 (made by `flow/layout_image.tcl`
+and `flow/layout_image.py`): SRAM macros in grey, the monitor keep-out
+hatched, the slice-placed state-metric and branch-metric registers in red,
+standard cells in blue without fill, and TopMetal1 straps. Run r11 keeps
+r10's floorplan and placement.
 
 **Status: not signed off.** Run r11 (commit `43c7cd2`, base flow from the
 committed scripts on 5 threads, restarted from r10's placement) is routed to GDS with
 0 global-route overflow and 0 detailed-route violations. It adds buffers
 for the far sinks of small clock nets, repair with the parasitics that
 sign-off extracts, and scan-enable repair at global route
-(`runs/r11_clock_leaves.rst`). On its final database the sign-off command
-passes LVS and the clock-slew check that r10 missed, and leaves setup
-(-0.639 ns), hold (-0.485 ns) and one electrical net open; its DRC had not
-ended when this README was written. The figures below come from r11 unless
+(`runs/r11_clock_leaves.rst`). On its final database `signoff run` passes
+every check but DRC (not ended when this README was written) and four
+open ones: setup (-0.639 ns), hold (-0.485 ns), one electrical net, and
+the record of a signed-off run. It passes LVS and the clock-slew check
+that r10 missed. The figures below come from r11 unless
 the table names r10, and from the bench on the same commit.
 
 ## Targets and measured results
@@ -44,12 +46,13 @@ measured so far, with the run that produced it.
 | Outline | about 1.6:1 | core 2337.60 x 1462.86 um (1.60:1) | r10 |
 | Keep-out | 7% of core, no cells, no Metal1-5 | 489.3 um square, no cells or Metal1-5 shapes | r11, own routed check |
 | Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r11, own routed check |
-| Scan | 8 chains, full scan | 8 chains of 618 or 619; shift simulation of the final netlist passes | r10, `make scan-shift` |
+| Scan | 8 chains, full scan | 8 chains of 618 or 619; shift simulation of the final netlist passes (5,085 bits) | r11, `make scan-shift` |
 | Layers | Metal2-5 signals, no TopMetal2 | as required | r11, own routed check |
-| Controls after reset (four-state) | no unknown | none unknown for 200 cycles in the final netlist | r10, `make reset-xcheck` |
+| Controls after reset (four-state) | no unknown | none unknown for 200 cycles in the final netlist | r11, `make reset-xcheck` |
 | Global-route overflow | 0 | 0 | r11 |
 | Detailed-route violations | 0 | 0 | r11 |
-| Static IR drop | 3% per rail | 0.13% VDD, 0.16% VSS (supplies at the TopMetal1 pins) | r10, signoff |
+| Static IR drop | 3% per rail | 0.15% VDD, 0.17% VSS (supplies at the TopMetal1 pins) | r11, signoff |
+| Power, workload at 8.70 ns, typical | reported | 95.97 mW (clock 13.8 mW, SRAMs 34.1 mW) | r11, signoff |
 | DRC, LVS | clean | LVS passes; DRC not ended at the time of writing | r11, signoff |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
@@ -71,9 +74,9 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   reading), but its incremental detailed route does not converge: the
   router takes up the existing wires (over 200,000 violations in its
   first pass). It is therefore not part of `make signoff` yet.
-- DRC of the r11 GDS (the decks take over 2.5 hours on this machine) and
-  the gate-level, IR and power readings of r11 as listed in
-  `signoff/pending` and `runs/r11_clock_leaves.rst`.
+- DRC of the r11 GDS: the decks take over 2.5 hours on this machine, and
+  had not ended when this README was written.
+- No signed-off run is recorded in `runs/signoff.csv` yet.
 
 ## Tools
 
