@@ -112,3 +112,37 @@ the clock band: insertion 2.528 to 3.825 ns (mean 2.920 ns), skew
 The project's own checks on the same database: scan shift through all 8
 chains of the final netlist passes (5,085 bits), and the four-state reset
 simulation passes (``make scan-shift``, ``make reset-xcheck``).
+
+5. Routed ECO stage (trial)
+===========================
+
+``flow/eco.tcl`` (``make eco``) works on the final database: it extracts
+it with the kit's OpenRCX rules and sign-off's cut resistances, writes the
+SPEF at sign-off's capacitance scales for each corner and reads them back
+(its reading of r10 and r11 equalled sign-off's: -0.621/-0.411 ns and
+-0.639/-0.485 ns), then edits, routes and extracts again.
+
+On r11 it added 204 repeaters half way to clock leaf buffers over 250 um
+from their driver, 34 buffers for one slew, 21 fanout and 4 load misses,
+resized 32 cells for setup (49 endpoints; +0.051 ns in its own reading,
+with the changed nets not yet extracted) and added 76 hold buffers (120
+endpoints, +0.031 ns).
+
+Routing the changes was the hard part. Three ways were tried:
+
+=====================================================  ==========================================
+Trial                                                  Detailed router's first pass
+=====================================================  ==========================================
+r10: new global route of every net, changed nets'      717,961 violations (run stopped)
+wires removed
+r10: as above, guides of nets with wires dropped       721,321 violations, mostly shorts
+                                                       (stopped)
+r11: flow's own guides kept for unchanged nets, new    202,859 at 30%, 597,418 at 80%
+guides for changed ones, changed wires removed         (stopped)
+=====================================================  ==========================================
+
+In a new session the detailed router reads the stored wires (it rejected
+some at the SRAM pins and ports with DRT-1010, non-orthogonal wire) but
+routes every guided net again beside them. The stage now removes every
+signal wire and routes the whole block on the kept and new guides, as the
+flow's own detailed route does (about 85 minutes here).

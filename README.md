@@ -71,9 +71,13 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 - One net over its load and slew limits (fanout4596, 718.7 fF).
 - The routed ECO stage (`flow/eco.tcl`, `make eco`) repairs these on the
   extracted database (setup +0.05 ns and hold +0.03 ns in its own
-  reading), but its incremental detailed route does not converge: the
-  router takes up the existing wires (over 200,000 violations in its
-  first pass). It is therefore not part of `make signoff` yet.
+  reading, before the changed nets are extracted). Routing its changes
+  incrementally failed: in a new session the detailed router routes the
+  guided nets again beside their stored wires (over 200,000 violations
+  in its first pass). The stage therefore removes every signal wire and
+  routes the block again on the flow's guides; that run had not ended
+  when this README was written, and the stage is not yet part of
+  `make signoff` (`runs/r11_clock_leaves.rst`, section 5).
 - DRC of the r11 GDS: the decks take over 2.5 hours on this machine, and
   had not ended when this README was written.
 - No signed-off run is recorded in `runs/signoff.csv` yet.
