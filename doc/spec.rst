@@ -412,8 +412,12 @@ die                                       2357.76 x 1485.54 um
 The routed standard cells of r10, without fill, cover 835,098 um2, and
 with the macros fill 52.2% of that core. At exactly 52% and 1.6:1 the
 routed area gives a core of 3,435,004 um2, about 2344.4 x 1465.2 um, and a
-die of about 2364.5 x 1487.9 um with the same margins. The outline is
-fixed at RTL freeze from the run that closes timing.
+die of about 2364.5 x 1487.9 um with the same margins. Run r11 (clock
+leaf buffers and repair with sign-off parasitics) routed 850,137 um2 of
+standard cells, 52.7% of the same core; at 52% and 1.6:1 that gives a core
+of 3,463,924 um2, about 2354.2 x 1471.4 um, and a die of about
+2374.4 x 1494.1 um. The outline is fixed at RTL freeze from the run that
+closes timing.
 
 The monitor keep-out is a square of 7% of the core area, centred 30% of the
 core width from the west core edge and 35% of the core height from the south
