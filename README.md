@@ -100,6 +100,7 @@ Verilator, KLayout and Python 3.
 | `make check-placed` | the placed-design check (floorplan, keep-out, pins, scan, slices) |
 | `make cases` | regenerates the bench cases from the reference model |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own checks |
+| `make eco` | the routed ECO stage on the final database (trial, `flow/eco.tcl`) into the `eco` variant |
 
 The test command is `make ci`, which `.ci/run` calls.
 
