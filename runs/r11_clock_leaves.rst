@@ -146,3 +146,21 @@ some at the SRAM pins and ports with DRT-1010, non-orthogonal wire) but
 routes every guided net again beside them. The stage now removes every
 signal wire and routes the whole block on the kept and new guides, as the
 flow's own detailed route does (about 85 minutes here).
+
+The whole-block route of the ECO'd r11 database converged: 0 violations
+after 5 iterations, then two antenna rounds (45 and 4 violations, each
+routed again to 0). The stage's own extraction of the result (the same
+rules and scales whose reading of the input equalled sign-off's) gives:
+
+.. code-block:: text
+
+   ECO timing before   setup -0.639 ns   hold -0.485 ns   TNS -5.124 ns
+   ECO timing after    setup -1.038 ns   hold -0.233 ns   TNS -31.977 ns
+
+Hold improved, but setup is worse than before the ECO: the repair was
+judged with the changed nets unextracted and the whole block was routed
+again, so every net's wiring changed. The ECO result is not used; its
+database was not judged by the sign-off command. Next: keep the base
+routing (a router that takes up stored wires, or changes limited to what
+the flow's own stages can route), and move the trunk repeaters into the
+clock-tree hook so that the base flow carries them.

@@ -69,15 +69,13 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   buffers (one carries 543 fF), which also spread the insertion delay
   (the project's clock band fails with 54 pins).
 - One net over its load and slew limits (fanout4596, 718.7 fF).
-- The routed ECO stage (`flow/eco.tcl`, `make eco`) repairs these on the
-  extracted database (setup +0.05 ns and hold +0.03 ns in its own
-  reading, before the changed nets are extracted). Routing its changes
-  incrementally failed: in a new session the detailed router routes the
-  guided nets again beside their stored wires (over 200,000 violations
-  in its first pass). The stage therefore removes every signal wire and
-  routes the block again on the flow's guides; that run had not ended
-  when this README was written, and the stage is not yet part of
-  `make signoff` (`runs/r11_clock_leaves.rst`, section 5).
+- The routed ECO stage (`flow/eco.tcl`, `make eco`, a trial) repairs
+  these on the extracted database, but routing its changes failed
+  incrementally (the detailed router routes guided nets again beside
+  their stored wires: over 200,000 violations), and routing the whole
+  block again, though clean, gave setup -1.038 ns and hold -0.233 ns in
+  the stage's own extraction (TNS -32.0 ns). It is not used and not part
+  of `make signoff` (`runs/r11_clock_leaves.rst`, section 5).
 - DRC of the r11 GDS: the decks take over 2.5 hours on this machine, and
   had not ended when this README was written.
 - No signed-off run is recorded in `runs/signoff.csv` yet.
