@@ -119,7 +119,10 @@ export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 
 # ---------------------------------------------------------------- routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = flow/grt_setup_only.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
+# Second setup round at global route: margin for the detours that
+# detailed routing adds (r11: 0.59 ns on the worst path; grt_repair.tcl).
+export EQ_GRT_SETUP_MARGIN ?= 0.25
 
 # The platform's list also holds decap cells; the row ends are filled
 # with plain fill cells only.

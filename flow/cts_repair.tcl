@@ -21,6 +21,12 @@ source flow/clock_sides.tcl
 set ::eq_leaf_span 250.0
 set ::eq_leaf_diameter 70.0
 set ::eq_leaf_reach 60.0
+# Leaf buffers over 250 um from the tree buffer that drives them get a
+# repeater half way. In r11 a level-4 net of a word gate carried 543 fF
+# to three far leaf buffers; routed, the capture clock there came 0.87 ns
+# late through one buffer and the scan-input hold missed by 0.485 ns at
+# sign-off, against +0.06 ns in the flow's placement estimate.
+set ::eq_trunk_reach 250.0
 source flow/clock_leaves.tcl
 detailed_placement
 estimate_parasitics -placement

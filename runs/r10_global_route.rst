@@ -117,7 +117,8 @@ further. Three faults came up on the way.
 - With the flow's repair skipped and a repair hook after global route, the
   hook stopped with EST-0104 (inconsistent parasitics) after the antenna
   step. The flow's repair now runs with its timing helper held to setup
-  (``flow/grt_setup_only.tcl``), and hold is repaired on the clock tree
+  (``flow/grt_setup_only.tcl``, since replaced by ``flow/grt_repair.tcl``),
+  and hold is repaired on the clock tree
   only.
 
 The clock-tree database of the main run was timed in each mode and corner

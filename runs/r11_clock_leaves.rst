@@ -164,3 +164,24 @@ database was not judged by the sign-off command. Next: keep the base
 routing (a router that takes up stored wires, or changes limited to what
 the flow's own stages can route), and move the trunk repeaters into the
 clock-tree hook so that the base flow carries them.
+
+6. DRC of the r11 GDS
+=====================
+
+``signoff run --only drc,lvs`` on r11's final GDS, with ``decks.extra_rules
+= false`` (the sign-off command's setting for blocks of over 10,000 cells,
+as at a release; it notes on every run that the extra rules were not run):
+
+.. code-block:: text
+
+   PASS  lvs   11 of 11 items passed, 1275 s
+   drc         3 of 4 items passed, 1338 s   (front, back and wells decks:
+               0 markers; the failing item was the stale pending row)
+   note: the kit's extra rules were not run
+   note: density was not checked
+
+An earlier run of the same GDS with the extra rules (build/signoff_r11d)
+found 0 markers in the front, back, wells and five of the six extra
+decks (the longest took 2 h 35 min on one thread); the sixth had not
+ended after 2 h 55 min when the session stopped. The extra rules remain
+unjudged.

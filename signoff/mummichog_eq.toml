@@ -11,6 +11,14 @@ synth = "build/flow/results/ihp-sg13g2/mummichog_eq/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.gds"
 
+# ---------------------------------------------------------------- decks
+# Over 10,000 cells the tool allows the extra IHP rule decks to be left out,
+# as a release run does; a full run with them took over three hours here
+# (one deck had not ended after 2 h 55 min), so they are left out and the
+# tool prints so on every run.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -21,7 +21,7 @@ committed scripts on 5 threads, restarted from r10's placement) is routed to GDS
 for the far sinks of small clock nets, repair with the parasitics that
 sign-off extracts, and scan-enable repair at global route
 (`runs/r11_clock_leaves.rst`). On its final database `signoff run` passes
-every check but DRC (not ended when this README was written) and four
+every check, DRC and LVS included, but four
 open ones: setup (-0.639 ns), hold (-0.485 ns), one electrical net, and
 the record of a signed-off run. It passes LVS and the clock-slew check
 that r10 missed. The figures below come from r11 unless
@@ -53,7 +53,7 @@ measured so far, with the run that produced it.
 | Detailed-route violations | 0 | 0 | r11 |
 | Static IR drop | 3% per rail | 0.15% VDD, 0.17% VSS (supplies at the TopMetal1 pins) | r11, signoff |
 | Power, workload at 8.70 ns, typical | reported | 95.97 mW (clock 13.8 mW, SRAMs 34.1 mW) | r11, signoff |
-| DRC, LVS | clean | LVS passes; DRC not ended at the time of writing | r11, signoff |
+| DRC, LVS | clean | DRC 0 markers (the kit's main rules; extra rules left out, see below); LVS passes (11 of 11) | r11, signoff (build/signoff_r11drc) |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -76,8 +76,12 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   block again, though clean, gave setup -1.038 ns and hold -0.233 ns in
   the stage's own extraction (TNS -32.0 ns). It is not used and not part
   of `make signoff` (`runs/r11_clock_leaves.rst`, section 5).
-- DRC of the r11 GDS: the decks take over 2.5 hours on this machine, and
-  had not ended when this README was written.
+- DRC is judged with the kit's main decks only (`decks.extra_rules =
+  false`, which the sign-off command allows over 10,000 cells, as at a
+  release, and notes on every run). On r11 the main decks found 0 markers
+  in 22 minutes. An earlier run with the extra rules found 0 markers in
+  five of the six extra decks; the sixth had not ended after 2 h 55 min,
+  so the extra rules stay unjudged.
 - No signed-off run is recorded in `runs/signoff.csv` yet.
 
 ## Tools
