@@ -416,8 +416,11 @@ die of about 2364.5 x 1487.9 um with the same margins. Run r11 (clock
 leaf buffers and repair with sign-off parasitics) routed 850,137 um2 of
 standard cells, 52.7% of the same core; at 52% and 1.6:1 that gives a core
 of 3,463,924 um2, about 2354.2 x 1471.4 um, and a die of about
-2374.4 x 1494.1 um. The outline is fixed at RTL freeze from the run that
-closes timing.
+2374.4 x 1494.1 um. Run r12b (clock trunk repeaters, repair at global
+route in rounds with hold) routed 864,542 um2 of standard cells, 53.1% of
+the same core; at 52% and 1.6:1 that gives a core of 3,491,627 um2, about
+2363.6 x 1477.2 um, and a die of about 2383.8 x 1499.9 um. The outline is
+fixed at RTL freeze from the run that closes timing.
 
 The monitor keep-out is a square of 7% of the core area, centred 30% of the
 core width from the west core edge and 35% of the core height from the south

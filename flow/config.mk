@@ -122,7 +122,22 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 # Second setup round at global route: margin for the detours that
 # detailed routing adds (r11: 0.59 ns on the worst path; grt_repair.tcl).
-export EQ_GRT_SETUP_MARGIN ?= 0.25
+# r12a was routed with 0.25, r12b and later with 0.40.
+export EQ_GRT_SETUP_MARGIN ?= 0.40
+
+# Trials after r12b, off by default (runs/r12_grt_rounds.rst):
+# EQ_SRAM_CLOCK_LEAD = 0.25 takes delay buffers off the centroid SRAM's
+# clock (sram_clock.tcl, r12c); EQ_GRT_FINAL = 1 adds a last repair round
+# after the flow's antenna step (grt_final.tcl) and a global router that
+# gives the worst-slack nets first choice when it clears congestion (r12d).
+export EQ_SRAM_CLOCK_LEAD ?=
+EQ_GRT_FINAL ?= 0
+ifeq ($(EQ_GRT_FINAL),1)
+export POST_GLOBAL_ROUTE_TCL = flow/grt_final.tcl
+export EQ_GRT_FINAL_MARGIN ?= 0.10
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -critical_nets_percentage 10 -verbose
+endif
 
 # The platform's list also holds decap cells; the row ends are filled
 # with plain fill cells only.

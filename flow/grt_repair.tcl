@@ -41,8 +41,12 @@ proc ::eq_grt_reroute {} {
 # - hold was repaired on the clock tree only, with placement parasitics,
 #   and missed by up to 0.485 ns extracted. It is repaired here too. In
 #   r10 this stage's hold buffers at the SRAM data pins overflowed the
-#   incremental route (GRT-0232); the nets into SRAM inputs are therefore
-#   left untouched by the hold round (their hold is met on the tree).
+#   incremental route (GRT-0232), and in r12 they did so again although
+#   the nets into the SRAM inputs were set dont_touch (repair delayed them
+#   further up). The SRAM inputs' hold is met on the tree (cts_repair.tcl,
+#   0.06 ns in hand); here their hold checks are set aside for this round
+#   only, by a false path that is removed again before the stage writes
+#   its SDC. Sign-off times them from the committed SDC.
 rename ::repair_timing_helper ::repair_timing_helper_flow
 proc ::repair_timing_helper {args} {
   ::repair_timing_helper_flow -setup
@@ -52,18 +56,12 @@ proc ::repair_timing_helper {args} {
   report_worst_slack -max
   ::repair_timing_helper_flow -setup -setup_margin $::env(EQ_GRT_SETUP_MARGIN)
   ::eq_grt_reroute
-  set sram_inputs {}
-  foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [get_full_name $net] ni [lmap n $sram_inputs {get_full_name $n}]} {
-      lappend sram_inputs $net
-    }
-  }
-  utl::info FLW 971 "[llength $sram_inputs] SRAM input nets kept out of hold repair"
-  set_dont_touch $sram_inputs
+  set sram_inputs [get_pins -quiet -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+  utl::info FLW 971 "[llength $sram_inputs] SRAM input pins set aside in the hold round"
+  set_false_path -hold -to $sram_inputs
   report_worst_slack -min
   ::repair_timing_helper_flow -hold
-  unset_dont_touch $sram_inputs
+  unset_path_exceptions -hold -to $sram_inputs
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -34,7 +34,11 @@ r10    6      global       55,940       +0.003    0.000     +0.055    0      not
               route
 r10    6      routed,      55,971       -0.621    -29.495   -0.411    0      not ended   835,098
               extracted
-r11    6      routed,      56,598       -0.639    -5.124    -0.485    0      not ended   850,137
+r11    6      routed,      56,598       -0.639    -5.124    -0.485    0      0           850,137
+              extracted
+r12b   6      routed,      57,144       -0.067    -0.112    -0.348    0      0           864,542
+              extracted
+r12c   6      routed,      57,041       -0.384    -0.778    -0.360    0      not run     861,550
               extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
@@ -66,9 +70,13 @@ In r10 the cells and the 951,104 um2 of macros fill 52.2% of the
 The rows "routed, extracted" are sign-off's reading of the final
 database (``signoff run --only timing``): slack with extracted parasitics,
 and hold after all repair, worst of both modes and corners. Their cells
-and area are those of the project's routed check. The DRC of r10 and r11
-had not ended when these rows were written. Run r11 restarts from r10's
-placement with commit ``43c7cd2`` (record ``r11_clock_leaves.rst``).
+and area are those of the project's routed check. The DRC of r10 had not
+ended when its row was written; r11 and r12b were judged with the kit's
+main decks. Run r11 restarts from r10's placement with commit ``43c7cd2``
+(record ``r11_clock_leaves.rst``); the r12 runs restart from the same
+placement (record ``r12_grt_rounds.rst``), and r12b is the run that the
+README reports. For the r12 rows TNS is sign-off's total of the failing
+setup endpoints.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -92,5 +100,6 @@ Record                                  Decision
 ``r10_global_route.rst``                pairs off the edge, routability-driven placement
 ``r10_signoff.rst``                     first sign-off reading of a routed database
 ``r11_clock_leaves.rst``                clock leaves, sign-off parasitics; routed ECO trial
+``r12_grt_rounds.rst``                  trunk repeaters, repair at global route in rounds
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

@@ -6,10 +6,15 @@ include = "signoff/mummichog_eq.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's build folder; a trial run in another folder is judged with
+# 'signoff run signoff/mummichog_eq.toml -D flow=build/OTHER'.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/mummichog_eq/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/mummichog_eq/base/1_2_yosys.v"
+odb   = "$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb"
+gds   = "$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.gds"
 
 # ---------------------------------------------------------------- decks
 # Over 10,000 cells the tool allows the extra IHP rule decks to be left out,
