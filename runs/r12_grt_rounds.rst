@@ -122,6 +122,19 @@ own clock band (0.5 ns)    54 pins beyond     54 pins beyond     47 pins beyond
 insertion, slow            2.528-3.825 ns     2.509-3.991 ns     2.441-3.918 ns
 =========================  =================  =================  =================
 
+The run that the README reports (``signoff run
+signoff/mummichog_eq.toml -j 8 --record``, on r12b's database in
+``build/flow``) ended:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 42 items passed
+   PASS  drc          3 of 3 items passed, 1424 s
+   PASS  lvs          11 of 11 items passed, 1396 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mummichog_eq (not signed off): 28 passed; open: slack;
+     not applicable: frozen, rebuilt, levels, faults, record
+
 Counts in brackets are failing endpoints. Every hold miss of r12b is an
 SRAM data or address input (u_buf banks a2, b2, a1 and the centroid
 store): the global-route hold round leaves them out, and the 0.06 ns that
