@@ -40,6 +40,8 @@ r12b   6      routed,      57,144       -0.067    -0.112    -0.348    0      0  
               extracted
 r12c   6      routed,      57,041       -0.384    -0.778    -0.360    0      not run     861,550
               extracted
+r12d   6      routed,      n/a          -0.370    -0.577    -0.362    0      not run     n/a
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock

@@ -66,8 +66,7 @@ r12a   margin 0.25; SRAM inputs out of the hold round   global route ended at -0
 r12b   margin 0.40; SRAM inputs out of the hold round   routed: 0 DRC, 2 antenna rounds; **reported**
        (false path during the round)
 r12c   as r12b, with ``EQ_SRAM_CLOCK_LEAD = 0.25``      routed; worse than r12b (table below)
-r12d   as r12c, with ``EQ_GRT_FINAL = 1``               in detailed route when this record was
-                                                        written
+r12d   as r12c, with ``EQ_GRT_FINAL = 1``               routed; setup worse than r12b (below)
 =====  ===============================================  ==========================================
 
 dont_touch on the nets into the SRAM inputs did not keep the hold round
@@ -93,7 +92,11 @@ one net to ``u_bmu_fwd.bm_q[20]`` that spans 700 um was rerouted round
 the congested band above the keep-out to 0.546 pF, after every repair
 round had passed. r12d adds a last repair round after the antenna step
 (``flow/grt_final.tcl``) and ``-critical_nets_percentage 10`` for the
-global router; its global route ended at +0.11 ns setup.
+global router; its global route ended at +0.11 ns setup. Sign-off's
+reading of r12d (``--only slack,clocks,electrical``): setup -0.370 ns on
+3 endpoints of the same ``u_acs_bwd`` loop, hold -0.362 ns slow / -0.169 ns
+fast on 24 SRAM inputs, electrical and clocks pass. The last round mended
+the net that r12c left over its load limit, but not the loop.
 
 4. Sign-off of r12b
 ===================
@@ -151,6 +154,8 @@ some 0.3 ns from one routing to the next.
   (a second hold round on the clock tree held to the SRAM inputs with
   about 0.4 ns margin, by a false path on every other endpoint for that
   round), so that global route needs no hold buffers at the macros.
-* Setup: r12d's last round after the antenna step; judge it by sign-off.
+* Setup: the ``u_acs_bwd`` metric loop, which r12b meets within 0.067 ns
+  and r12c and r12d miss by 0.38 ns: read its routed paths in r12c and
+  r12d against r12b's before the next run.
 * The clock band: the word-gated centroid registers still see 3.9 to
   4.0 ns of insertion behind the far leaf buffers.

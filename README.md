@@ -71,13 +71,14 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   parasitics and 0.06 ns in hand, which extraction does not keep.
 - Setup after extraction (-0.067 ns, 3 endpoints in the add-compare-select
   loop of `u_acs_bwd`). The loop met in r11 and missed by 0.384 ns in
-  r12c, so its slack moves with each routing.
+  r12c and 0.370 ns in r12d, so its slack moves with each routing.
 - The project's clock band: 54 pins beyond 0.50 ns of the mean insertion
   (word-gated centroid registers behind far leaf buffers).
 - Trials not adopted (`runs/r12_grt_rounds.rst`): an earlier clock on the
   centroid SRAM (r12c: setup -0.384 ns, one net over its load limit), and
-  a last repair round after the antenna step at global route (r12d,
-  +0.11 ns setup at global route, not yet routed and judged). The routed
+  a last repair round after the antenna step at global route (r12d:
+  +0.11 ns at global route, but -0.370 ns extracted in the same
+  `u_acs_bwd` loop; electrical passes). The routed
   ECO stage (`flow/eco.tcl`, `make eco`) stays a trial: its incremental
   detailed route did not converge (`runs/r11_clock_leaves.rst`, section 5).
 - DRC is judged with the kit's main decks only (`decks.extra_rules =
