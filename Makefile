@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases ci cts route final eco redo-eco signoff check-routed scan-shift reset-xcheck cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases ci cts route final signoff check-routed scan-shift reset-xcheck cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -68,30 +68,6 @@ route: cts
 
 final: route
 	$(ORFS) finish gds
-
-# ---------------------------------------------------------------- routed ECO (trial)
-# Extraction, clock repeaters, repair and incremental routing on the
-# final database (flow/eco.tcl), then the flow's final report and GDS on
-# the result, as FLOW_VARIANT eco. Not yet part of 'make signoff': its
-# detailed route did not converge on r10 or r11 (runs/r11_clock_leaves.rst).
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/mummichog_eq/eco
-PDK_ROOT   ?= /opt/pdk
-ORFS_ECO    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=flow/eco.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS)
-	ECO_IN_ODB=$(RESULTS)/6_final.odb ECO_OUT_DIR=$(ECO_RESULTS) FLOW_HOME=$(FLOW_HOME) \
-	SRAM_LIB_DIR=$(WORK_HOME)/sram_lib EQ_FUNC_SDC=constraints/func.sdc PDK_ROOT=$(PDK_ROOT) \
-	  openroad -no_init -no_splash -threads 5 -exit flow/eco.tcl > $(WORK_HOME)/eco.log 2>&1
-
-eco: final
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_report do-gds
-
-redo-eco:
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(MAKE) --no-print-directory eco
 
 redo-floorplan: $(SRAM_LIBS)
 	$(ORFS) do-floorplan

@@ -13,15 +13,15 @@
 # more than $::eq_leaf_reach um from the driver behind a new buffer at
 # the group's centre. Detailed placement legalizes the new buffers.
 #
-# Used on the clock-tree database (cts_repair.tcl) and on a routed one
-# (eco.tcl), where antenna diodes on a rebuilt net are removed first
-# and their nets' wires are returned in ::eq_leaf_nets for rerouting.
+# Used on the clock-tree database (cts_repair.tcl). On a routed database
+# antenna diodes on a rebuilt net are removed first and their nets' wires
+# are returned in ::eq_leaf_nets for rerouting.
 
 if {![info exists ::eq_leaf_diameter]} { set ::eq_leaf_diameter 60.0 }
 if {![info exists ::eq_leaf_reach]}    { set ::eq_leaf_reach 50.0 }
 if {![info exists ::eq_leaf_span]}     { set ::eq_leaf_span 160.0 }
 if {![info exists ::eq_leaf_buffer]}   { set ::eq_leaf_buffer sg13g2_buf_8 }
-# repeaters on tree nets to far tree buffers: off unless set (eco.tcl)
+# repeaters on tree nets to far tree buffers: off unless set
 if {![info exists ::eq_trunk_reach]}   { set ::eq_trunk_reach 0.0 }
 
 namespace eval ::eq_leaves {

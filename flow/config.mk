@@ -131,12 +131,24 @@ export EQ_GRT_SETUP_MARGIN ?= 0.40
 # after the flow's antenna step (grt_final.tcl) and a global router that
 # gives the worst-slack nets first choice when it clears congestion (r12d).
 export EQ_SRAM_CLOCK_LEAD ?=
+# EQ_CTS_SRAM_HOLD_MARGIN = 0.45 adds a hold round at the SRAM inputs to
+# the clock-tree stage (cts_repair.tcl, r13)
+export EQ_CTS_SRAM_HOLD_MARGIN ?=
 EQ_GRT_FINAL ?= 0
 ifeq ($(EQ_GRT_FINAL),1)
 export POST_GLOBAL_ROUTE_TCL = flow/grt_final.tcl
 export EQ_GRT_FINAL_MARGIN ?= 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -critical_nets_percentage 10 -verbose
+endif
+
+# Timing ECO at the end of the route step, on extracted parasitics
+# (drt_eco.tcl, from r12e); EQ_DRT_ECO = 0 leaves it out
+EQ_DRT_ECO ?= 1
+ifeq ($(EQ_DRT_ECO),1)
+export POST_DETAIL_ROUTE_TCL   = flow/drt_eco.tcl
+export EQ_ECO_SETUP_MARGIN    ?= 0.10
+export EQ_ECO_HOLD_MARGIN     ?= 0.10
 endif
 
 # The platform's list also holds decap cells; the row ends are filled

@@ -60,6 +60,26 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing_helper -hold
 
+# ---------------------------------------------------------------- hold at the SRAM inputs
+# Extraction reads hold at the SRAM data and address pins about 0.4 ns
+# worse than placement parasitics do (r12b), and global route keeps these
+# pins out of its hold round. With EQ_CTS_SRAM_HOLD_MARGIN set, a round
+# of its own mends them here with that margin; every other endpoint is
+# set aside by a hold false path that exists only during the round.
+if {[info exists ::env(EQ_CTS_SRAM_HOLD_MARGIN)] && $::env(EQ_CTS_SRAM_HOLD_MARGIN) ne ""} {
+  set sram_cells [get_cells -hierarchical *u_macro]
+  set other_regs {}
+  foreach reg [all_registers] {
+    if {[lsearch -exact $sram_cells $reg] < 0} { lappend other_regs $reg }
+  }
+  utl::info FLW 975 "SRAM hold round: [llength $sram_cells] SRAMs, [llength $other_regs] other registers set aside"
+  set_false_path -hold -to $other_regs
+  set_false_path -hold -to [all_outputs]
+  repair_timing -hold -hold_margin $::env(EQ_CTS_SRAM_HOLD_MARGIN) -allow_setup_violations
+  unset_path_exceptions -hold -to $other_regs
+  unset_path_exceptions -hold -to [all_outputs]
+}
+
 # ---------------------------------------------------------------- hold in shift mode
 # In shift the synchronizer is bypassed and rst_n is a scan input with a
 # removal check at its two stages, which the func SDC drops. With the

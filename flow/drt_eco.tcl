@@ -1,0 +1,164 @@
+# ======================================================================
+# drt_eco.tcl  Timing ECO on the routed design, inside the route step
+# ======================================================================
+
+# A detailed router that reads a routed database back in a new session
+# routes every net again beside its stored wires (r11, and r12b with the
+# router's incremental mode: 836,325 violations in the first pass), so
+# the last timing misses are mended here, while the router still holds
+# its own wires. Only new nets and nets whose pins changed are routed
+# again; the others keep their wires.
+
+set eco_tech [ord::get_db_tech]
+set eco_block [ord::get_db_block]
+write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(EQ_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- extraction
+# The kit's OpenRCX rules with the cut resistances that sign-off uses
+# (20 ohm a cut on Via1 to Via4), and wire capacitance scaled by 1.12 at
+# the slow corner and 0.88 at the fast one, as sign-off's SPEF files are.
+# The technology's own cut values are put back before the step ends.
+set ::eco_cut_saved {}
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  set tech_layer [$eco_tech findLayer $layer]
+  lappend ::eco_cut_saved $tech_layer [$tech_layer getResistance]
+  $tech_layer setResistance $ohms
+}
+
+proc eco_extract {tag} {
+  set dir $::env(RESULTS_DIR)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $dir/$tag.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $dir/$tag.spef]
+    set out [open $dir/${tag}_$corner.spef w]
+    set seen 0
+    while {[gets $in line] >= 0} {
+      if {!$seen && [regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set seen 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$seen} { error "ECO: no *C_UNIT 1 PF line in $dir/$tag.spef" }
+    read_spef -corner $corner $dir/${tag}_$corner.spef
+    file delete $dir/${tag}_$corner.spef
+  }
+  file delete $dir/$tag.spef
+}
+
+proc eco_report {tag} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  puts "ECO timing $tag"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+
+eco_extract eco_in
+eco_report before
+
+# ---------------------------------------------------------------- snapshot
+proc eco_snapshot {} {
+  set snap {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets [$net getName] }
+    }
+    dict set snap [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $snap
+}
+
+# ---------------------------------------------------------------- repair
+# Repair reads the extracted parasitics of every net that it leaves
+# alone. A net that it splits is judged without wire until the
+# extraction at the end, so the margins are kept and the result is read
+# again there. Buffer removal is left out, since with extracted
+# parasitics it crashed (signal 11 in the unbuffer move on r12b).
+source flow/routing_layers.tcl
+global_route -start_incremental -allow_congestion
+set before [eco_snapshot]
+
+set setup_margin [expr {[info exists ::env(EQ_ECO_SETUP_MARGIN)] ? $::env(EQ_ECO_SETUP_MARGIN) : 0.10}]
+set hold_margin  [expr {[info exists ::env(EQ_ECO_HOLD_MARGIN)]  ? $::env(EQ_ECO_HOLD_MARGIN)  : 0.10}]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_pin_swap -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 1 [get_ports test_mode]
+unset_path_exceptions -hold -from [get_ports rst_n]
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports test_mode]
+set_false_path -hold -from [get_ports rst_n]
+
+# ---------------------------------------------------------------- placement of the changes
+set locked {}
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ---------------------------------------------------------------- nets to route again
+set after [eco_snapshot]
+set touched {}
+set added 0
+set changed 0
+dict for {name info} $after {
+  if {![dict exists $before $name]} {
+    incr added
+    foreach net [lindex $info 2] { dict set touched $net 1 }
+  } elseif {[lrange [dict get $before $name] 0 1] ne [lrange $info 0 1]
+      || [lsort [lindex [dict get $before $name] 2]] ne [lsort [lindex $info 2]]} {
+    incr changed
+    foreach net [lindex $info 2] { dict set touched $net 1 }
+    foreach net [lindex [dict get $before $name] 2] { dict set touched $net 1 }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$eco_block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 970 "ECO: $added cells added, $changed changed or moved; [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ---------------------------------------------------------------- route and antennas
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$eco_route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$eco_route_args
+  incr rounds
+}
+
+# ---------------------------------------------------------------- timing after the ECO
+eco_extract eco_out
+eco_report after
+foreach {tech_layer ohms} $::eco_cut_saved { $tech_layer setResistance $ohms }
