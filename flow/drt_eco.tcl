@@ -9,9 +9,7 @@
 # its own wires. Only new nets and nets whose pins changed are routed
 # again; the others keep their wires.
 
-set eco_tech [ord::get_db_tech]
 set eco_block [ord::get_db_block]
-write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(EQ_FUNC_SDC)
@@ -21,19 +19,16 @@ set_propagated_clock [all_clocks]
 # The kit's OpenRCX rules with the cut resistances that sign-off uses
 # (20 ohm a cut on Via1 to Via4), and wire capacitance scaled by 1.12 at
 # the slow corner and 0.88 at the fast one, as sign-off's SPEF files are.
-# The technology's own cut values are put back before the step ends.
-set ::eco_cut_saved {}
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  set tech_layer [$eco_tech findLayer $layer]
-  lappend ::eco_cut_saved $tech_layer [$tech_layer getResistance]
-  $tech_layer setResistance $ohms
-}
-
+# Extraction runs on a saved copy in a process of its own, because
+# extract_parasitics drops the router's patch wires (r12e lost them and
+# failed 8,274 minimum-area rules at sign-off).
 proc eco_extract {tag} {
   set dir $::env(RESULTS_DIR)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $dir/$tag.spef
+  set odb $dir/5_2_route_$tag.odb
+  if {![file exists $odb]} { write_db $odb }
+  set ::env(EQ_ECO_ODB)  $odb
+  set ::env(EQ_ECO_SPEF) $dir/$tag.spef
+  exec openroad -no_init -no_splash -threads 4 -exit flow/eco_extract.tcl >& $::env(LOG_DIR)/5_2_route_$tag.log
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set in [open $dir/$tag.spef]
     set out [open $dir/${tag}_$corner.spef w]
@@ -66,7 +61,7 @@ proc eco_report {tag} {
   unset_case_analysis [get_ports test_mode]
 }
 
-eco_extract eco_in
+eco_extract pre_eco
 eco_report before
 
 # ---------------------------------------------------------------- snapshot
@@ -159,6 +154,6 @@ while {[check_antennas] && $rounds < 3} {
 }
 
 # ---------------------------------------------------------------- timing after the ECO
-eco_extract eco_out
+eco_extract post_eco
 eco_report after
-foreach {tech_layer ohms} $::eco_cut_saved { $tech_layer setResistance $ohms }
+file delete $::env(RESULTS_DIR)/5_2_route_post_eco.odb
