@@ -419,8 +419,15 @@ of 3,463,924 um2, about 2354.2 x 1471.4 um, and a die of about
 2374.4 x 1494.1 um. Run r12b (clock trunk repeaters, repair at global
 route in rounds with hold) routed 864,542 um2 of standard cells, 53.1% of
 the same core; at 52% and 1.6:1 that gives a core of 3,491,627 um2, about
-2363.6 x 1477.2 um, and a die of about 2383.8 x 1499.9 um. The outline is
-fixed at RTL freeze from the run that closes timing.
+2363.6 x 1477.2 um, and a die of about 2383.8 x 1499.9 um.
+
+Run r12f, the first to close timing (r12b's global route with a timing ECO
+at the end of the route step), routed 868,290 um2 of standard cells, 53.2% of the same
+core. At 52% and 1.6:1 that gives a core of 3,498,835 um2, about
+2366.0 x 1478.8 um, and a die of about 2386.2 x 1501.5 um. This is the
+outline at RTL freeze. The block as built keeps r10's core of
+2337.60 x 1462.86 um, whose 53.2% lies within the 2-point band that the
+routed check allows.
 
 The monitor keep-out is a square of 7% of the core area, centred 30% of the
 core width from the west core edge and 35% of the core height from the south

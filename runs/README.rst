@@ -42,6 +42,12 @@ r12c   6      routed,      57,041       -0.384    -0.778    -0.360    0      not
               extracted
 r12d   6      routed,      n/a          -0.370    -0.577    -0.362    0      not run     n/a
               extracted
+r12e   6      routed,      57,373       +0.085    0.000     +0.087    0      10          868,290
+              extracted
+r12f   6      routed,      57,373       +0.085    0.000     +0.087    0      0           868,290
+              extracted
+r13    6      routed,      n/a          -0.203    -0.428    -0.064    0      not run     n/a
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -76,9 +82,13 @@ and area are those of the project's routed check. The DRC of r10 had not
 ended when its row was written; r11 and r12b were judged with the kit's
 main decks. Run r11 restarts from r10's placement with commit ``43c7cd2``
 (record ``r11_clock_leaves.rst``); the r12 runs restart from the same
-placement (record ``r12_grt_rounds.rst``), and r12b is the run that the
-README reports. For the r12 rows TNS is sign-off's total of the failing
-setup endpoints.
+placement (record ``r12_grt_rounds.rst``). Run r12e is r12b's global
+route routed again with the timing ECO at the end of the route step, r12f
+the same with the ECO's extraction in a process of its own, and r13 a
+trial of the clock-tree stage (record ``r12e_route_eco.rst``); r12f is the
+run that the README reports. The DRC of r12e counts the main decks'
+markers (3 M2.a, 7 M2.b) left by its lost patch wires. For the r12 and r13 rows TNS is
+sign-off's total of the failing setup endpoints.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -103,5 +113,6 @@ Record                                  Decision
 ``r10_signoff.rst``                     first sign-off reading of a routed database
 ``r11_clock_leaves.rst``                clock leaves, sign-off parasitics; routed ECO trial
 ``r12_grt_rounds.rst``                  trunk repeaters, repair at global route in rounds
+``r12e_route_eco.rst``                  timing ECO inside the route step; r13 not adopted
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

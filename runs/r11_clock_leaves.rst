@@ -116,7 +116,8 @@ simulation passes (``make scan-shift``, ``make reset-xcheck``).
 5. Routed ECO stage (trial)
 ===========================
 
-``flow/eco.tcl`` (``make eco``) works on the final database: it extracts
+``flow/eco.tcl`` (``make eco``, removed after r12e, see
+``r12e_route_eco.rst``) worked on the final database: it extracts
 it with the kit's OpenRCX rules and sign-off's cut resistances, writes the
 SPEF at sign-off's capacitance scales for each corner and reads them back
 (its reading of r10 and r11 equalled sign-off's: -0.621/-0.411 ns and
