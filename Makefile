@@ -155,4 +155,6 @@ signoff: final
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+include flow/handoff.mk

@@ -240,10 +240,52 @@ check topmetal2 {
     "$count TopMetal2 shapes, $violations pairs closer than 5 um over 50 um (the block draws none)"
 }
 
+# ---------------------------------------------------------------- input diodes
+# Every gate that an input port drives has an antenna diode on the port's
+# net within 10 um of it.
+check diodes {
+  set gates 0
+  set bare {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} {
+      continue
+    }
+    set diodes {}
+    set loads {}
+    foreach term [[$port getNet] getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      if {[[[$term getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes [box_um [[$term getInst] getBBox]]
+      } else {
+        lappend loads $term
+      }
+    }
+    foreach term $loads {
+      incr gates
+      lassign [box_um [[$term getInst] getBBox]] x0 y0 x1 y1
+      set near 0
+      foreach box $diodes {
+        if {[overlap $box [list [expr {$x0 - 10}] [expr {$y0 - 10}] [expr {$x1 + 10}] [expr {$y1 + 10}]]]} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend bare [$port getName]:[[$term getInst] getName]
+      }
+    }
+  }
+  verdict diodes [expr {$gates > 0 && ![llength $bare]}] \
+    [format "%d gates on input port nets, %d without a diode within 10 um%s" $gates [llength $bare] \
+      [expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}]]
+}
+
 # ---------------------------------------------------------------- clock skew and insertion
-# Registers and SRAM clock pins at the slow corner, extracted. Every one
-# must lie within 0.5 ns of the mean, the bar that sign-off applies to
-# port registers in a block with macros.
+# Register clock pins at the slow corner, extracted. Every one must lie
+# within 0.5 ns of the mean, the bar that sign-off applies to port
+# registers in a block with macros. SRAM clocks are scheduled ahead of
+# their registers (sram_clock.tcl) and are judged on that lead instead.
 check clock {
   foreach lib [list $kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -264,7 +306,18 @@ check clock {
   # arrivals exist only once timing is updated
   worst_slack -max
   set latencies {}
+  set sram_pins {}
+  set ::macro_masters {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set ::macro_masters [[$inst getMaster] getName] 1
+    }
+  }
   foreach pin [sta::all_registers -clock_pins] {
+    if {[dict exists $::macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sram_pins $pin
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     set latest ""
@@ -277,6 +330,7 @@ check clock {
     $paths finish
     if {$latest ne ""} {
       lappend latencies [list [expr {$latest * 1e9}] [get_full_name $pin]]
+      dict set ::clock_arrival [get_full_name $pin] [expr {$latest * 1e9}]
     }
   }
   set latencies [lsort -real -index 0 $latencies]
@@ -294,9 +348,46 @@ check clock {
     }
   }
   verdict clock [expr {$outside == 0}] \
-    [format "%d clock pins, %s: insertion mean %.3f ns, %.3f (%s) to %.3f ns (%s), skew %.3f ns, %d beyond %.2f ns of the mean" \
+    [format "%d register clock pins, %s: insertion mean %.3f ns, %.3f (%s) to %.3f ns (%s), skew %.3f ns, %d beyond %.2f ns of the mean" \
       [llength $latencies] $parasitics $average $earliest $earliest_pin $latest $latest_pin \
       [expr {$latest - $earliest}] $outside $clock_spread]
+}
+
+# ---------------------------------------------------------------- SRAM clock lead
+# Each SRAM clock must arrive no later than the mean clock of the
+# registers that launch into it and capture its read data.
+check sram_clock {
+  set late {}
+  set leads {}
+  foreach pin $sram_pins {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set registers {}
+    foreach other [concat [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -flat -startpoints_only -only_cells] \
+                          [get_fanout -from [get_pins $name/A_DOUT*] -flat -endpoints_only -only_cells]] {
+      set clock [get_pins -quiet [get_full_name $other]/CLK]
+      if {$clock ne "" && [dict exists $::clock_arrival [get_full_name $clock]]} {
+        lappend registers [dict get $::clock_arrival [get_full_name $clock]]
+      }
+    }
+    set own [expr {[get_property $pin arrival_max_rise]}]
+    if {![llength $registers]} {
+      lappend late "$name (no registers)"
+      continue
+    }
+    set sum 0.0
+    foreach value $registers {
+      set sum [expr {$sum + $value}]
+    }
+    set lead [expr {$sum / [llength $registers] - $own}]
+    lappend leads [format "%s %.3f" [lindex [split $name .] 1] $lead]
+    if {$lead < 0} {
+      lappend late $name
+    }
+  }
+  verdict sram_clock [expr {[llength $sram_pins] > 0 && ![llength $late]}] \
+    [format "%d SRAM clock pins, lead over their registers' mean (ns): %s%s" [llength $sram_pins] \
+      [join $leads {, }] [expr {[llength $late] ? "; late: $late" : ""}]]
 }
 
 puts [expr {$::failures ? "CHECK FAILED: $::failures items" : "CHECK PASSED"}]

@@ -8,8 +8,9 @@ export DESIGN_NAME     = mummichog_eq
 export DESIGN_NICKNAME = mummichog_eq
 export PLATFORM        = ihp-sg13g2
 export FLOW_VARIANT   ?= base
-# Every run since r10 uses 5 threads, so that results repeat exactly
-export NUM_CORES       = 5
+# Every stage runs on 14 threads, the route step's extraction included, so
+# that a run repeats exactly
+export NUM_CORES       = 14
 
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -54,8 +55,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # ---------------------------------------------------------------- floorplan
-# The outline is derived from the synthesized area (outline.tcl), so
-# neither CORE_UTILIZATION nor DIE_AREA is set here.
+# Core outline fixed at RTL freeze (specification, section 9): 4,929 sites
+# by 391 rows. outline.tcl adds the margins and reports the utilization
+# that the synthesized area gives against the 52% target.
+export CORE_WIDTH              = 2365.92
+export CORE_HEIGHT             = 1477.98
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT_TARGET      = 1.6
 # Growth from synthesis (scan included) to the clock-tree database: 1.12
@@ -105,6 +109,12 @@ export CTS_BUF_DISTANCE     = 100
 # more than 8 sinks. sg13g2_buf_8 has half the area.
 export CTS_BUF_LIST = sg13g2_buf_8
 
+# The SRAM clock pins leave the net before the tree is built, and each
+# gets a branch of its own after it, timed EQ_SRAM_CLOCK_LEAD ns ahead of
+# the registers that the SRAM talks to (sram_clock.tcl, from r14).
+export PRE_CTS_TCL        = flow/sram_clock_off.tcl
+export EQ_SRAM_CLOCK_LEAD ?= 0.80
+
 # Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC
 # so that the port budgets follow the built tree. The tree builder puts
 # the SRAMs and clock gates on one tree and the ungated registers on
@@ -125,12 +135,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 # r12a was routed with 0.25, r12b and later with 0.40.
 export EQ_GRT_SETUP_MARGIN ?= 0.40
 
-# Trials after r12b, off by default (runs/r12_grt_rounds.rst):
-# EQ_SRAM_CLOCK_LEAD = 0.25 takes delay buffers off the centroid SRAM's
-# clock (sram_clock.tcl, r12c); EQ_GRT_FINAL = 1 adds a last repair round
-# after the flow's antenna step (grt_final.tcl) and a global router that
-# gives the worst-slack nets first choice when it clears congestion (r12d).
-export EQ_SRAM_CLOCK_LEAD ?=
+# Trial after r12b, off by default (runs/r12_grt_rounds.rst): EQ_GRT_FINAL
+# = 1 adds a last repair round after the flow's antenna step
+# (grt_final.tcl) and a global router that gives the worst-slack nets
+# first choice when it clears congestion (r12d).
 # EQ_CTS_SRAM_HOLD_MARGIN = 0.45 adds a hold round at the SRAM inputs to
 # the clock-tree stage (cts_repair.tcl, r13)
 export EQ_CTS_SRAM_HOLD_MARGIN ?=

@@ -29,12 +29,12 @@ set ::eq_leaf_reach 60.0
 set ::eq_trunk_reach 250.0
 source flow/clock_leaves.tcl
 
-# ---------------------------------------------------------------- centroid SRAM clock
-# Trial (r12c, r12d), off unless EQ_SRAM_CLOCK_LEAD is set: see sram_clock.tcl.
-if {[info exists ::env(EQ_SRAM_CLOCK_LEAD)] && $::env(EQ_SRAM_CLOCK_LEAD) ne ""} {
-  set ::eq_sram_clock_lead $::env(EQ_SRAM_CLOCK_LEAD)
-  source flow/sram_clock.tcl
-}
+# ---------------------------------------------------------------- SRAM clock branches
+set ::eq_sram_clock_lead $::env(EQ_SRAM_CLOCK_LEAD)
+source flow/sram_clock.tcl
+
+# ---------------------------------------------------------------- input diodes
+source flow/input_diodes.tcl
 detailed_placement
 estimate_parasitics -placement
 

@@ -28,7 +28,7 @@ proc eco_extract {tag} {
   if {![file exists $odb]} { write_db $odb }
   set ::env(EQ_ECO_ODB)  $odb
   set ::env(EQ_ECO_SPEF) $dir/$tag.spef
-  exec openroad -no_init -no_splash -threads 4 -exit flow/eco_extract.tcl >& $::env(LOG_DIR)/5_2_route_$tag.log
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >& $::env(LOG_DIR)/5_2_route_$tag.log
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set in [open $dir/$tag.spef]
     set out [open $dir/${tag}_$corner.spef w]

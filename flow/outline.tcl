@@ -1,8 +1,10 @@
 # ======================================================================
-# outline.tcl  Die and core outline from the synthesized area
+# outline.tcl  Fixed die and core outline, utilization estimate
 # ======================================================================
 
 # Sets DIE_AREA and CORE_AREA before the stock floorplan step reads them.
+# The core is fixed (CORE_WIDTH, CORE_HEIGHT); the synthesized area only
+# gives the utilization estimate in the report.
 set block      [ord::get_db_block]
 set site_width 0.48
 set row_height 3.78
@@ -46,22 +48,16 @@ foreach inst [$block getInsts] {
 # Scan replacement adds its exact area; placement repair, the clock tree
 # and hold repair add PLACEMENT_GROWTH, as measured.
 set target_util [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set aspect      $::env(CORE_ASPECT_TARGET)
 set growth      $::env(PLACEMENT_GROWTH)
 set placed_area [expr {($logic_area + $scan_delta) * $growth}]
 set core_target [expr {($placed_area + $macro_area) / $target_util}]
 
-# A frozen outline (CORE_WIDTH, CORE_HEIGHT) is used as it stands
-if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
-  set core_width  $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
-  set source "frozen (CORE_WIDTH, CORE_HEIGHT)"
-} else {
-  set width_raw   [expr {sqrt($core_target * $aspect)}]
-  set core_width  [expr {round($width_raw / $site_width) * $site_width}]
-  set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
-  set source "derived"
+if {![info exists ::env(CORE_WIDTH)] || ![info exists ::env(CORE_HEIGHT)]} {
+  utl::error FLW 990 "CORE_WIDTH and CORE_HEIGHT must give the fixed core outline"
 }
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set estimate    [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]
 
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -80,8 +76,9 @@ foreach {label value} [list \
     "placed cells, estimate (um2)"      [format %.0f $placed_area] \
     "macros (um2)"                      [format %.0f $macro_area] \
     "utilization target"                 $target_util \
-    "core area, target (um2)"           [format %.0f $core_target] \
-    "outline"                            $source \
+    "core area at the target (um2)"     [format %.0f $core_target] \
+    "core area, fixed (um2)"            [format %.0f [expr {$core_width * $core_height}]] \
+    "utilization, estimate (%)"         [format %.1f $estimate] \
     "core (um)"                         [format "%.2f x %.2f" $core_width $core_height] \
     "aspect"                            [format %.3f [expr {$core_width / $core_height}]] \
     "die (um)"                          [format "%.2f x %.2f" $die_width $die_height] \

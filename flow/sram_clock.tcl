@@ -1,77 +1,193 @@
 # ======================================================================
-# sram_clock.tcl  Clock of the centroid SRAM no later than its captures
+# sram_clock.tcl  SRAM clock branches, ahead of their registers
 # ======================================================================
 
-# The tree builder balances each SRAM's clock pin against the registers
-# with a chain of delay buffers. For the centroid store that chain put
-# A_CLK 0.30 ns (r11, extracted) to 0.49 ns (r12, global route) after the
-# clock of the centroid registers that capture its read data, and that
-# read path (5.47 ns clock-to-output at the slow corner, then about 2 mm
-# of wire) held the worst setup slack of the block: -0.639 ns in r11.
-# Buffers of the chain that drive only the next buffer or the SRAM are
-# removed, last first, while the SRAM's clock arrives later than
-# $::eq_sram_clock_lead ns before the mean clock arrival of the registers
-# that its read paths reach (slow corner, placement parasitics). The lead
-# allows for the gap between this estimate and the routed clock: on r12's
-# clock tree the estimate put A_CLK 0.11 ns after its captures, while
-# global route read 0.49 ns and r11's extraction 0.30 ns. The SRAM's
-# input hold, which the earlier clock makes harder, is then repaired with
-# the rest of hold in cts_repair.tcl.
+# Each SRAM clock pin, left off the tree by sram_clock_off.tcl, gets a
+# branch of its own from a root buffer beside the clock port: a chain of
+# buffers along the way to the pin, lengthened or shortened until the
+# clock arrives $::eq_sram_clock_lead ns ahead of the mean clock arrival
+# of the registers that launch into the SRAM and capture its read data
+# (slow corner, placement parasitics). The lead stands in for most of the
+# SRAM input hold time (0.85 to 1.05 ns at the slow corner), so that
+# those inputs need few delay cells, and it is added to every read path.
+# The write paths give it up, and had over 4 ns to spare.
 
-if {![info exists ::eq_early_srams]} { set ::eq_early_srams {u_cstore.u_sram.u_macro} }
-if {![info exists ::eq_sram_clock_lead]} { set ::eq_sram_clock_lead 0.25 }
+if {![info exists ::eq_sram_clock_lead]} { set ::eq_sram_clock_lead 0.80 }
+set ::eq_sram_clock_step      200.0
+set ::eq_sram_clock_tolerance 0.06
 
 namespace eval ::eq_sram_clock {
-  # latest clock arrival at a clock pin over the corners (the slow one)
-  proc arrival {pin} {
-    return [get_property $pin arrival_max_rise]
+  variable block  [ord::get_db_block]
+  variable dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  variable master [[ord::get_db] findMaster sg13g2_buf_8]
+  variable count  0
+  variable obstacles {}
+
+  # macros and hard placement blockages, in um, 3 um wider all round
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [expr {[$box xMin] / $dbu - 3}] [expr {[$box yMin] / $dbu - 3}] \
+                              [expr {[$box xMax] / $dbu + 3}] [expr {[$box yMax] / $dbu + 3}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend obstacles [list [expr {[$box xMin] / $dbu - 3}] [expr {[$box yMin] / $dbu - 3}] \
+                            [expr {[$box xMax] / $dbu + 3}] [expr {[$box yMax] / $dbu + 3}]]
+  }
+
+  # a point moved out of any obstacle, to its nearest edge
+  proc clear {x y} {
+    variable obstacles
+    foreach box $obstacles {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+  }
+
+  # a new buffer at a point in um
+  proc buffer {x y} {
+    variable block
+    variable dbu
+    variable master
+    variable count
+    lassign [clear $x $y] x y
+    set inst [odb::dbInst_create $block $master sramclk_$count]
+    set net [odb::dbNet_create $block sramclk_${count}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+                      [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr count
+    return $inst
+  }
+
+  proc output_net {inst} {
+    [$inst findITerm X] getNet
+  }
+
+  proc location {iterm} {
+    variable dbu
+    lassign [$iterm getAvgXY] ok x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  }
+
+  proc arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+  }
+
+  proc mean {values} {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    expr {$sum / [llength $values]}
   }
 }
 
+# ---------------------------------------------------------------- root beside the clock port
 set eq_block [ord::get_db_block]
-foreach eq_sram $::eq_early_srams {
-  set clkpin [get_pins $eq_sram/A_CLK]
-  # capture registers of the read paths: endpoints of the 32 worst
-  set captures {}
-  foreach end [find_timing_paths -from [get_cells $eq_sram] -path_delay max \
-                 -group_path_count 32 -endpoint_path_count 1] {
-    set cpin [get_property $end endpoint_clock_pin]
-    if {$cpin ne ""} { lappend captures $cpin }
+set eq_clock_port [$eq_block findBTerm clk]
+set eq_clock_net  [$eq_clock_port getNet]
+set eq_core [$eq_block getCoreArea]
+set eq_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set eq_port_box [$eq_clock_port getBBox]
+set eq_root_x [expr {([$eq_port_box xMin] + [$eq_port_box xMax]) / 2.0 / $eq_dbu}]
+set eq_root_y [expr {[$eq_core yMax] / double($eq_dbu) - 10.0}]
+set eq_root [::eq_sram_clock::buffer $eq_root_x $eq_root_y]
+[$eq_root findITerm A] connect $eq_clock_net
+
+# ---------------------------------------------------------------- one branch for each SRAM
+set eq_srams {}
+foreach inst [$eq_block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm A_CLK] getNet] eq "NULL"} {
+    lappend eq_srams $inst
   }
-  if {![llength $captures]} {
-    utl::error FLW 981 "no capture register found for $eq_sram"
-  }
-  set removed 0
-  while {1} {
-    estimate_parasitics -placement
-    set sum 0.0
-    foreach cpin $captures { set sum [expr {$sum + [::eq_sram_clock::arrival $cpin]}] }
-    set mean [expr {$sum / [llength $captures]}]
-    set now [::eq_sram_clock::arrival $clkpin]
-    utl::info FLW 982 [format "%s A_CLK at %.3f ns, its %d capture registers at %.3f ns (mean)" \
-                         $eq_sram $now [llength $captures] $mean]
-    if {$now <= $mean - $::eq_sram_clock_lead} { break }
-    # the chain's last buffer: the driver of the SRAM clock net, if it is
-    # a delay buffer of the builder that drives nothing else
-    set iterm [[ord::get_db_block] findITerm $eq_sram/A_CLK]
-    set net [$iterm getNet]
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
+}
+estimate_parasitics -placement
+foreach sram $eq_srams {
+  set name [$sram getName]
+  set clock_pin [$sram findITerm A_CLK]
+
+  # registers that talk to the SRAM
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins $name/A_DOUT*]
+  set registers {}
+  foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    set clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock ne ""} {
+      lappend registers [get_full_name $clock]
     }
-    if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
-      utl::warn FLW 983 "$eq_sram: no single-load delay buffer left on its clock"
+  }
+  if {![llength $registers]} {
+    utl::error FLW 972 "$name: no register found at its inputs or outputs"
+  }
+  set arrivals [lmap pin $registers { ::eq_sram_clock::arrival $pin }]
+  set target [expr {[::eq_sram_clock::mean $arrivals] - $::eq_sram_clock_lead}]
+
+  # first chain: one buffer for every step of the way
+  lassign [::eq_sram_clock::location $clock_pin] pin_x pin_y
+  set length [expr {abs($pin_x - $eq_root_x) + abs($pin_y - $eq_root_y)}]
+  set stages [expr {max(1, int(ceil($length / $::eq_sram_clock_step)))}]
+  set chain {}
+  set driver_net [::eq_sram_clock::output_net $eq_root]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set inst [::eq_sram_clock::buffer [expr {$eq_root_x + $fraction * ($pin_x - $eq_root_x)}] \
+                                      [expr {$eq_root_y + $fraction * ($pin_y - $eq_root_y)}]]
+    [$inst findITerm A] connect $driver_net
+    set driver_net [::eq_sram_clock::output_net $inst]
+    lappend chain $inst
+  }
+  $clock_pin connect $driver_net
+
+  # buffers added beside the pin, or taken off its end, until on target;
+  # where one buffer more overshoots, the earlier clock is kept
+  set last_step none
+  for {set round 0} {$round < 24} {incr round} {
+    estimate_parasitics -placement
+    set now [::eq_sram_clock::arrival $name/A_CLK]
+    if {abs($now - $target) <= $::eq_sram_clock_tolerance} {
       break
     }
-    # remove the buffer: the SRAM pin moves to the buffer's input net
-    set in_net [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $in_net
-    set name [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    utl::info FLW 984 "$eq_sram: delay buffer $name removed from its clock"
-    incr removed
+    set last [lindex $chain end]
+    if {$now < $target && $last_step ne "removed"} {
+      set inst [::eq_sram_clock::buffer $pin_x $pin_y]
+      $clock_pin disconnect
+      [$inst findITerm A] connect [::eq_sram_clock::output_net $last]
+      $clock_pin connect [::eq_sram_clock::output_net $inst]
+      lappend chain $inst
+      set last_step added
+    } elseif {$now > $target && [llength $chain] > 1} {
+      set net [::eq_sram_clock::output_net $last]
+      $clock_pin disconnect
+      $clock_pin connect [::eq_sram_clock::output_net [lindex $chain end-1]]
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $net
+      set chain [lrange $chain 0 end-1]
+      if {$last_step eq "added"} {
+        estimate_parasitics -placement
+        break
+      }
+      set last_step removed
+    } else {
+      break
+    }
   }
-  utl::info FLW 985 "$eq_sram: $removed delay buffers removed"
+  set now [::eq_sram_clock::arrival $name/A_CLK]
+  utl::info FLW 973 [format "%s: clock at %.3f ns through %d buffers, target %.3f ns (%d registers at %.3f ns mean, lead %.2f ns)" \
+                       $name $now [llength $chain] $target [llength $registers] \
+                       [::eq_sram_clock::mean $arrivals] $::eq_sram_clock_lead]
 }

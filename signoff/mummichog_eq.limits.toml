@@ -77,3 +77,11 @@ max    = 0
 [[goal]]
 figure = "bench_tail_latency_cycles"
 max    = 24
+
+# outline fixed at RTL freeze (specification, section 9): 52% utilization
+# and 1.6:1 over the routed area of the freeze run give a die of about
+# 2386 x 1502 um; the band allows for the row and site grid
+[[goal]]
+figure = "die_area_um2"
+min    = 3555000
+max    = 3610000

@@ -66,3 +66,55 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the synchronizer so that scan controls every reset pin"
+
+# ---------------------------------------------------------------- hand-off views
+# make handoff writes them under $flow/handoff; views/ holds the committed
+# copies (make views-refresh)
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "$flow/handoff/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$flow/handoff/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "$flow/handoff/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.manifest"
+built     = "$flow/handoff/views/*.manifest"
+
+# ---------------------------------------------------------------- own checks
+# Each own check must fail on a planted fault. make check-routed has none:
+# its clock item fails on the clean copy too (signoff/pending).
+[[fault]]
+name    = "views_late_setup"
+build   = "bash tests/cases/check_views_bad/damage.sh liberty build/flow/handoff/views"
+command = "make check-views CHECK_VIEWS_CORNERS=slow_1p08V_125C"
+says    = "FAIL  slow_1p08V_125C setup"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/handoff/mummichog_eq.v",
+           "$flow/handoff/mummichog_eq_slow_1p08V_125C.spef"]
+
+[[fault]]
+name    = "views_pin_layer"
+build   = "bash tests/cases/check_views_bad/damage.sh lef build/flow/handoff/views"
+command = "make check-views CHECK_VIEWS_CORNERS=slow_1p08V_125C"
+says    = "FAIL  lef_pins"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/handoff/mummichog_eq.v",
+           "$flow/handoff/mummichog_eq_slow_1p08V_125C.spef"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "bash tests/cases/netlist_sim_bad/cut_chain.sh build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v build/flow/results/ihp-sg13g2/mummichog_eq/base/scan_chains.tsv build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"
+command = "make scan-shift"
+says    = "SCAN FAIL"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
+
+[[fault]]
+name    = "resets_tied_off"
+build   = "bash tests/cases/netlist_sim_bad/no_reset.sh build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"
+command = "make reset-xcheck"
+says    = "RESET FAIL"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]

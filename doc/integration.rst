@@ -1,0 +1,322 @@
+.. ======================================================================
+.. integration.rst  Integration notes of the Mummichog-EQ hard macro
+.. ======================================================================
+
+==================================
+Mummichog-EQ integration notes
+==================================
+
+1. Design
+=========
+
+``mummichog_eq`` is a flat hard macro on IHP SG13G2, closed at 115 MHz
+(8.70 ns) at the slow corner. The demodulator ASIC carries four instances,
+one per carrier group. Ports, packets and registers are given in the
+Mummichog-EQ interface document, and clocking, reset and floorplan in the
+Mummichog-EQ specification.
+
+The figures below are taken from the hand-off views of run r12f
+(``6_final.odb`` of the base flow). Tables marked as generated are written
+by ``make integration-tables`` from the views of the run named in them,
+and are refreshed with the views of each new run. Figures in the text that
+carry the label r12f are refreshed by hand.
+
+2. Views
+========
+
+``make handoff`` builds the views from the routed database into
+``$(WORK_HOME)/handoff`` (``HANDOFF_DIR``). The small text views are also
+kept in ``views/``, and sign-off compares them with a fresh build. After a
+new run they are refreshed with ``make handoff views-refresh
+integration-tables``. The files are listed below.
+
+=======================================  =========  ==================================================
+File                                     Committed  Content
+=======================================  =========  ==================================================
+``mummichog_eq.lef``                     yes        abstract: outline, pins, obstructions
+``mummichog_eq_CORNER.lib``              yes        timing model, one for each corner
+``mummichog_eq_MODE_CORNER.sdc``         yes        constraints of ``func`` and ``shift`` with numeric budgets
+``mummichog_eq.manifest``                yes        size and SHA-256 of every file below
+``mummichog_eq.gds``                     no         layout, the flow's final GDS
+``mummichog_eq.v``                       no         final netlist without supply pins
+``mummichog_eq_pg.v``                    no         final netlist with ``VDD`` and ``VSS``
+``mummichog_eq_CORNER.spef``             no         extracted parasitics, one for each corner
+``slice_place.tcl``, ``slice_sites.tsv`` no         slice placement script and its assigned sites
+``scan_chains.tsv``, ``scan_summary.tsv`` no        scan chain order and summary
+=======================================  =========  ==================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with the kit's SRAM views at ``fast_1p32V_m55C`` for
+the fast corner. Parasitics are extracted with the kit's OpenRCX rules, and
+wire capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
+one, as in sign-off. Both netlists leave out fill, decap and antenna diode
+cells, which are in the GDS only.
+
+Each timing model is written in a session with its corner alone, with no
+driving cell on ``clk`` and a 0.10 ns edge at every input. Setup and hold
+are single values valid at that edge. Clock-to-output is a table over the
+output load. The models hold every arc of both modes, since no case
+analysis is applied when they are written.
+
+3. Outline and pins
+===================
+
+The outline and keep-out of the abstract are given below.
+
+.. begin generated: outline
+
+Figures of run r12f, generated from its hand-off views (make integration-tables).
+
+====================================  ===========================================================
+Quantity                              Value
+====================================  ===========================================================
+die                                   2357.76 x 1485.54 um
+monitor keep-out                      (466.56, 275.94) to (956.16, 771.12) um, 489.60 x 495.18 um
+TopMetal1 straps across the keep-out  13, at x = 476.18 to 929.78 um
+====================================  ===========================================================
+
+.. end generated: outline
+
+The final outline is fixed at RTL freeze at about 2386 x 1501 um (the
+Mummichog-EQ specification, section 9), and the tables are refreshed
+from that run. Coordinates are from the lower-left corner of the die in R0.
+Every signal pin is 0.20 um wide and 0.72 um deep at the die edge. The pin
+map is given below, with the range of pin centres along the edge (y on the
+west and east edges, x on the north edge).
+
+.. begin generated: pins
+
+Figures of run r12f, generated from its hand-off views (make integration-tables).
+
+====================  ======  ====  =====  ======  ==================
+Port                  Dir     Bits  Edge   Layer   Place (um)
+====================  ======  ====  =====  ======  ==================
+``m_axis_tvalid``     output  1     east   Metal3  496.86
+``m_axis_tready``     input   1     east   Metal3  497.70
+``m_axis_tlast``      output  1     east   Metal3  498.54
+``m_axis_tuser``      output  9     east   Metal3  499.38 to 506.10
+``m_axis_tdata``      output  12    east   Metal3  506.94 to 516.18
+``scan_in``           input   8     north  Metal2  1094.88 to 1101.60
+``scan_en``           input   1     north  Metal2  1102.56
+``test_mode``         input   1     north  Metal2  1103.52
+``rst_n``             input   1     north  Metal2  1104.48
+``clk``               input   1     north  Metal2  1105.44
+``status_idle``       output  1     north  Metal2  1106.40
+``status_len_error``  output  1     north  Metal2  1107.36
+``status_cfg_error``  output  1     north  Metal2  1108.32
+``scan_out``          output  8     north  Metal2  1109.28 to 1116.00
+``s_axis_tvalid``     input   1     west   Metal3  771.54
+``s_axis_tready``     output  1     west   Metal3  772.38
+``s_axis_tlast``      input   1     west   Metal3  773.22
+``s_axis_tuser``      input   1     west   Metal3  774.06
+``s_axis_tdata``      input   16    west   Metal3  774.90 to 787.50
+====================  ======  ====  =====  ======  ==================
+
+.. end generated: pins
+
+4. Supply
+=========
+
+``VDD`` and ``VSS`` are TopMetal1 straps from the south to the north core
+edge, alternating across the block. They are the only supply pins. Metal5
+straps and Metal1 rails below them are joined to them inside the block.
+
+.. begin generated: supply
+
+Figures of run r12f, generated from its hand-off views (make integration-tables).
+
+=======  ======  ======  =========  ==========  ================
+Pin      Use     Straps  Layer      Width (um)  Strap x (um)
+=======  ======  ======  =========  ==========  ================
+``VDD``  power   31      TopMetal1  2.20        60.38 to 2328.38
+``VSS``  ground  32      TopMetal1  2.20        22.58 to 2319.12
+=======  ======  ======  =========  ==========  ================
+
+.. end generated: supply
+
+TopMetal2 is left to the chip. A chip grid joins the block with horizontal
+TopMetal2 straps that cross the TopMetal1 straps, with TopVia2 arrays at
+each crossing of a strap of the same net. TopMetal2 lines over the block follow the
+kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
+run side by side for over 50 um.
+
+The static drop inside the block was 0.127% on each rail in run r12f, with
+the supplies applied at the TopMetal1 pins. The drops of the chip grid and
+the block add, so the chip grid's share of the 3% limit is about 2.8%.
+
+5. Monitor keep-out
+===================
+
+The keep-out is a square hole in the block's obstructions on Metal1 to
+Metal5, with no rows or cells under it. The SoC's process and temperature
+monitor may place its cells there and route on Metal1 to Metal5 inside
+the box. Only the block's TopMetal1 straps cross it (section 3), and they
+are shown in the abstract as pin shapes. TopMetal1 elsewhere over the block
+is obstructed between the straps. The monitor can take its supply from the
+straps with TopVia1 down to its own Metal5. Its signals must leave the box
+on TopMetal2 or through the chip's own routing over the block's edge, since
+the block's Metal1 to Metal5 surround it.
+
+6. Clock
+========
+
+``clk`` is the only clock. The block's tree gives the insertion below,
+from the ``clk`` pin to the register clock pins. The earliest and latest
+figures are the models' clock-tree arcs. The mean is that of all register
+clock pins, to which the port budgets refer, and the reference is the
+register nearest that mean at every corner, on which the numeric
+constraints are based.
+
+.. begin generated: insertion
+
+Figures of run r12f, generated from its hand-off views (make integration-tables).
+
+===============  =============  ===========  =========  ============================
+Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
+===============  =============  ===========  =========  ============================
+slow_1p08V_125C  2.210          3.736        2.864      2.721 / 3.007
+typ_1p20V_25C    1.390          2.465        1.779      1.690 / 1.868
+fast_1p32V_m40C  0.945          1.731        1.185      1.126 / 1.245
+===============  =============  ===========  =========  ============================
+
+.. end generated: insertion
+
+The chip's tree must treat each instance's ``clk`` pin as a sink whose
+registers lie one mean insertion behind it, so the pin is reached that
+much earlier than the chip registers that talk to the block. The four
+instances are alike, so their ``clk`` pins need equal arrival, within the
+skew that the chip allows between two instances' ports. Across all four,
+the chip's tree must balance four sinks of about 2.9 ns of insertion at
+the slow corner (r12f) against its own registers. Inside the block the
+register clock pins spread over 1.48 ns at the slow corner in r12f, and
+the registers at the ports lie within the sign-off band around the mean.
+
+7. Port timing
+==============
+
+The specification's budgets count from the mean clock arrival at the
+registers: 3.5 ns outside the block on the west stream and 4.35 ns on the
+east stream and the north ports, within the 8.70 ns period, and 10.0 ns on
+every port in shift at 40.0 ns. In functional mode the scan and test
+inputs are held by case analysis and ``rst_n`` has a plain bound of
+8.70 ns, so these inputs are judged in the shift rows only. The numeric
+constraint files give them as plain numbers for each corner, with a comment
+showing the insertion that they assume. The slack of each group against its
+budget follows, from the timing models with the specification's
+uncertainty and without derates.
+
+.. begin generated: budgets
+
+Figures of run r12f, generated from its hand-off views (make integration-tables).
+
+===================  ===========  ===========  ======================  =====================
+Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
+===================  ===========  ===========  ======================  =====================
+west inputs, func    3.50         8.70         +3.113                  +0.212
+west output, func    3.50         8.70         +3.935                  +0.455
+east input, func     4.35         8.70         +0.957                  +0.720
+east outputs, func   4.35         8.70         +3.068                  +0.279
+north outputs, func  4.35         8.70         +2.711                  +0.139
+every input, shift   10.00        40.00        +23.084                 +0.206
+every output, shift  10.00        40.00        +28.361                 +0.139
+===================  ===========  ===========  ======================  =====================
+
+.. end generated: budgets
+
+Sign-off times the same budgets on the flat layout with 5% derates, and
+its worst figures in run r12f were +0.085 ns setup and +0.087 ns hold
+over all corners and modes. The models
+give the clock-to-output of the status outputs up to 22 ps early in r12f
+(section 11), so a chip budget on them should keep 25 ps in hand.
+
+8. Reset
+========
+
+``rst_n`` is asserted asynchronously and released through the two-flop
+reset synchronizer ``eq_reset_sync``. It must be held low for at least two
+``clk`` cycles. In ``test_mode`` the synchronizer is bypassed and ``rst_n``
+drives every register's reset directly, so the tester controls reset in
+shift. The chip's reset controller can drive the four instances from one
+net, since each instance releases its reset on its own clock edge.
+
+9. Scan and test
+================
+
+Every register except the two synchronizer stages is a scan register, in 8
+chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chain
+order is in ``scan_chains.tsv``. The chains are listed below.
+
+.. begin generated: chains
+
+Figures of run r12f, generated from its hand-off views (make integration-tables).
+
+=====  ==============  ===============  ======  =====================================================  =====================================================
+Chain  In              Out              Length  First register                                         Last register
+=====  ==============  ===============  ======  =====================================================  =====================================================
+0      ``scan_in[0]``  ``scan_out[0]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[0]$_DFF_P_``    ``u_buf.g_capture[0].g_macro[0].part_q[23]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[24]$_DFF_P_``   ``u_buf.g_capture[0].g_macro[0].part_q[33]$_DFF_P_``
+2      ``scan_in[2]``  ``scan_out[2]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[43]$_DFF_P_``   ``u_buf.alpha_q[56]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  618     ``g_bmu_sample[3].sample_q_q[1]$_DFFE_PP_``            ``u_buf.alpha_q[4]$_DFF_P_``
+4      ``scan_in[4]``  ``scan_out[4]``  618     ``u_buf.alpha_q[23]$_DFF_P_``                          ``u_buf.alpha_q[62]$_DFF_P_``
+5      ``scan_in[5]``  ``scan_out[5]``  618     ``u_buf.alpha_q[50]$_DFF_P_``                          ``smp_q_q[4]$_DFFE_PP_``
+6      ``scan_in[6]``  ``scan_out[6]``  618     ``u_buf.g_capture[0].g_macro[2].part_q[129]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[155]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  618     ``u_buf.alpha_q[138]$_DFF_P_``                         ``u_llr.forward_sum_q[6]$_DFF_PN0_``
+=====  ==============  ===============  ======  =====================================================  =====================================================
+
+.. end generated: chains
+
+Shift runs at 25 MHz (40.0 ns) with ``scan_en`` and ``test_mode`` both 1.
+In the ``shift`` constraints every scan input and output has a 10.0 ns
+budget against the mean clock arrival. In functional mode both are held at
+0. Clock gates take ``scan_en`` on their test enable, so every register is
+clocked during shift.
+
+The SRAMs have no test path inside the block. Their BIST ports are tied to
+0 in the RTL wrappers, and they are not in the scan chains, so a tester can
+reach the memories only through normal traffic on the streams. A chip that
+needs a memory test must bring each macro's BIST ports (``A_BIST_*``) out
+of the block or add a memory BIST controller inside it. Both change the
+block's RTL and ports.
+
+10. Placement
+=============
+
+The abstract has ``SYMMETRY X Y``, so an instance may be placed in R0, MX,
+MY or R180. Each of these keeps the TopMetal1 straps upright and the pins
+on their tracks, since the die of r12f measures a whole number of 0.48 um
+sites across and of 0.42 um tracks up. MY puts the sample stream on the east
+edge and the LLR stream on the west edge, and MX puts the north ports on
+the south edge. R90 and R270 are not allowed, because the TopMetal1 straps
+would then run parallel to the chip's TopMetal2.
+
+The abstract has no antenna figures, since ``write_abstract_lef`` writes
+none. Each input of the signed-off block has an antenna diode beside its
+first gate, so chip nets into it need no diode for the block's gates. Run
+r12f has only the diodes that the flow's antenna repair placed. Each
+output is driven by a buffer of the block. The chip checks the antenna
+ratio of its own nets at the gates that the block's outputs drive.
+
+11. Checks of the views
+=======================
+
+``make check-views`` judges what sign-off leaves out. At each corner it
+times every port of the routed block, with the hand-off parasitics, and of
+the timing model behind a top with the same ports, under the same ideal
+clock edge, input slew and output load. The setup and hold of each input
+must agree within 2 ps, and the latest and earliest clock-to-output of each
+output within 25 ps. The setup and hold figures are single values written
+from the same timing, so only rounding separates them. The clock-to-output
+tables have seven load points, and the load includes the output's own net
+(0.5 pF on the status outputs in r12f), so linear interpolation between
+points 0.29 pF apart errs by up to 22 ps there. The check also compares the
+abstract with the database: size, every pin's name, direction, layer and
+shape on its edge, the supply straps, the keep-out hole on Metal1 to
+Metal5 and the TopMetal1 cover.
+
+On r12f every item passed (setup and hold within 0.1 ps, clock-to-output
+within 22 ps). A copy of the views with a setup 0.25 ns late in the slow
+model and one input pin on Metal4 made the check fail on exactly those two
+items (``tests/cases/check_views_bad/run.sh``). The numeric constraints
+gave the same slack on every port as the sign-off constraints, within
+0.5 ps, at the slow corner in ``func`` mode. They were not compared in the
+other corners and modes.

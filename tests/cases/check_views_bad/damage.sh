@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ======================================================================
+# damage.sh  Hand-off views with one timing or one pin fault
+# ======================================================================
+# Usage: damage.sh liberty|lef VIEWS_DIR (changed in place)
+# liberty: setup of s_axis_tvalid 0.25 ns later in the slow model
+# lef: s_axis_tready moved from Metal3 to Metal4 in the abstract
+set -euo pipefail
+kind=$1
+views=$2
+
+case $kind in
+  liberty)
+    python3 - "$views/mummichog_eq_slow_1p08V_125C.lib" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+pin = text.index('pin("s_axis_tvalid")')
+setup = text.index("timing_type : setup_rising;", pin)
+end = text.index("}\n      }", setup)
+block = re.sub(r'values\("([-0-9.]+)"\)',
+               lambda m: 'values("%.5f")' % (float(m.group(1)) + 0.25), text[setup:end])
+if block == text[setup:end]:
+    sys.exit("no setup values of s_axis_tvalid in " + path)
+open(path, "w").write(text[:setup] + block + text[end:])
+PY
+    ;;
+  lef)
+    python3 - "$views/mummichog_eq.lef" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+start = text.index("  PIN s_axis_tready\n")
+end = text.index("  END s_axis_tready\n", start)
+block = text[start:end].replace("LAYER Metal3 ;", "LAYER Metal4 ;")
+if block == text[start:end]:
+    sys.exit("s_axis_tready is not on Metal3 in " + path)
+open(path, "w").write(text[:start] + block + text[end:])
+PY
+    ;;
+  *)
+    echo "unknown fault $kind"
+    exit 1
+    ;;
+esac
