@@ -23,6 +23,9 @@ if {![info exists ::eq_leaf_span]}     { set ::eq_leaf_span 160.0 }
 if {![info exists ::eq_leaf_buffer]}   { set ::eq_leaf_buffer sg13g2_buf_8 }
 # repeaters on tree nets to far tree buffers: off unless set
 if {![info exists ::eq_trunk_reach]}   { set ::eq_trunk_reach 0.0 }
+# With uniform set, a net that gets leaf buffers or repeaters gets them on
+# every load, so that all its sinks see the same number of stages
+if {![info exists ::eq_leaf_uniform]}  { set ::eq_leaf_uniform 0 }
 
 namespace eval ::eq_leaves {
   variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -127,7 +130,7 @@ foreach candidate $eq_candidates {
       set sy [expr {$sy + [lindex $sink 1 1]}]
     }
     set at [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    if {[::eq_leaves::distance $driver_at $at] <= $::eq_leaf_reach} { continue }
+    if {!$::eq_leaf_uniform && [::eq_leaves::distance $driver_at $at] <= $::eq_leaf_reach} { continue }
     if {!$changed} {
       foreach diode $diodes {
         odb::dbInst_destroy $diode
@@ -175,6 +178,7 @@ if {$::eq_trunk_reach > 0} {
     lassign $candidate net driver
     set driver_at [::eq_leaves::centre $driver]
     set far {}
+    set leaves {}
     set diodes {}
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} { continue }
@@ -185,11 +189,15 @@ if {$::eq_trunk_reach > 0} {
       }
       if {![string match clkleaf* [$inst getName]]} { continue }
       set at [::eq_leaves::centre $inst]
+      lappend leaves [list $term $at]
       if {[::eq_leaves::distance $driver_at $at] > $::eq_trunk_reach} {
         lappend far [list $term $at]
       }
     }
     if {![llength $far]} { continue }
+    if {$::eq_leaf_uniform} {
+      set far $leaves
+    }
     foreach diode $diodes {
       odb::dbInst_destroy $diode
       incr eq_diodes

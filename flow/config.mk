@@ -115,6 +115,12 @@ export CTS_BUF_LIST = sg13g2_buf_8
 export PRE_CTS_TCL        = flow/sram_clock_off.tcl
 export EQ_SRAM_CLOCK_LEAD ?= 0.80
 
+# Leaf buffers and repeaters on every load of a net that needs them, then
+# the builder's balancing buffers off the late end of the tree
+# (cts_repair.tcl, clock_trim.tcl, from r14u)
+export EQ_LEAF_UNIFORM ?= 1
+export EQ_CLOCK_TRIM   ?= 1
+
 # Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC
 # so that the port budgets follow the built tree. The tree builder puts
 # the SRAMs and clock gates on one tree and the ungated registers on

@@ -27,7 +27,18 @@ set ::eq_leaf_reach 60.0
 # late through one buffer and the scan-input hold missed by 0.485 ns at
 # sign-off, against +0.06 ns in the flow's placement estimate.
 set ::eq_trunk_reach 250.0
+# A net that gets leaf buffers or repeaters gets them on every load
+# (EQ_LEAF_UNIFORM), so that its sinks keep equal stage counts. With the
+# trim below this took r14's tree from 1.13 to 0.99 ns of register clock
+# spread at the placement estimate, and from 39 to 20 registers over
+# 0.5 ns from the mean (run r14u).
+set ::eq_leaf_uniform [expr {$::env(EQ_LEAF_UNIFORM) eq "1"}]
 source flow/clock_leaves.tcl
+
+# ---------------------------------------------------------------- late end of the tree
+if {$::env(EQ_CLOCK_TRIM) eq "1"} {
+  source flow/clock_trim.tcl
+}
 
 # ---------------------------------------------------------------- SRAM clock branches
 set ::eq_sram_clock_lead $::env(EQ_SRAM_CLOCK_LEAD)
