@@ -137,3 +137,81 @@ named by their plusargs, as listed in the Mummichog-EQ verification plan.
        south-west corner (specification, section 9). Flush pairs without
        the channel (run r09) still overflowed over the macros.
      - global route of runs r09 and r10
+
+2. Closure findings
+===================
+
+The findings below were raised against the first signed-off run (r12f) by
+reading what it left: its database joined stages of four runs, its outline
+was derived again at each synthesis, and its clock tree reached its sinks
+over a spread of 1.48 ns. Each is given with its failing case, the fix and
+the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - high
+     - The flow sized the core from the synthesized area times a growth
+       factor, so any later synthesis moved the die, and the signed-off
+       database kept r10's core (2337.60 x 1462.86 um) instead of the
+       outline that section 9 of the specification declares frozen.
+     - The core of section 9 is fixed in ``flow/config.mk``
+       (2365.92 x 1477.98 um, die 2386.08 x 1500.66 um). Macros, keep-out,
+       pins and grid follow from it, and utilization is reported by the
+       routed check against 52%. A sign-off goal holds the die area.
+     - run r16, sign-off ``goals`` (``die_area_um2``) and
+       ``make check-routed`` (utilization)
+   * - C2
+     - high
+     - Nothing showed that ``make signoff`` from an empty build folder gives
+       the signed-off database. r12f joined r10's placement, r12a's tree,
+       r12b's global route and a route step on 10 threads, against the
+       5 threads pinned in the flow.
+     - Every stage, the route step's extraction included, runs on 14
+       pinned threads, and the release figures come from one run of the
+       committed flow in a clean checkout with an empty build folder.
+     - run r16
+   * - C3
+     - high
+     - The tree builder balanced each SRAM clock pin with up to 14 delay
+       buffers, so the SRAMs were clocked about 0.85 ns after the registers
+       that launch into them, against an input hold time of 0.94 ns. Each
+       SRAM input then needed about 1.8 ns of delay cells, and each read
+       path lost the same 0.85 ns of setup.
+     - The SRAM clock pins leave the net before the tree is built and get
+       branches of their own, timed 0.80 ns ahead of the mean clock of
+       their registers (specification, section 2.1).
+     - runs r14 and r16, ``make check-routed`` (``sram_clock``)
+   * - C4
+     - medium
+     - Arrivals spanned 2.509 to 3.990 ns in r12f. 54 word-gated centroid
+       registers arrived up to 1.08 ns after the mean, behind leaf
+       buffers and repeaters added after the builder's balancing, and the
+       centroid SRAM read path leaned on that late clock.
+     - Leaf buffers and repeaters go on every load of a rebuilt net, the
+       builder's balancing buffers over the late end are removed, and
+       clock nets are routed on Metal4 and Metal5. The SRAM branches
+       (C3) take the place of the late capture clock on the read path.
+     - runs r14, r14u and r16, ``make check-routed`` (``clock``)
+   * - C5
+     - medium
+     - The block's abstract carries no antenna areas, so a chip-level wire
+       on an input pin can break the ratio at this block's gates while the
+       chip's antenna check passes.
+     - A diode beside each gate that an input port drives (specification,
+       section 9).
+     - run r16, ``make check-routed`` (``diodes``), which fails on r12f
+   * - C6
+     - medium
+     - r12f closed with +0.085 ns setup and +0.087 ns hold, and the outline
+       and tree changes move both.
+     - The timing ECO stays a scripted part of the route step
+       (``flow/drt_eco.tcl``) and runs in the one run.
+     - run r16

@@ -41,6 +41,30 @@ bypassed, so scan controls every reset pin. The minimum reset pulse is two
 clock cycles: the synchronizer needs one edge to load its first stage, and
 every other register is cleared asynchronously.
 
+2.1 Clock tree
+--------------
+
+The registers and clock gates are clocked by a tree built in the
+clock-tree stage of the flow. Its leaf nets are rebuilt where their sinks
+lie over 250 um apart, with a buffer for each group of up to eight sinks,
+and every load of such a net gets the same stages so that its sinks stay
+balanced. The tree builder's balancing buffers whose registers all arrive
+over 0.25 ns after the mean are then removed. Clock nets are routed on
+Metal4 and Metal5.
+
+The SRAM clock pins are not on that tree. Each SRAM has a branch of its own
+from a buffer beside the ``clk`` pin, a chain of buffers laid along the way
+to its clock pin and sized in length so that the SRAM clock arrives
+0.80 ns ahead of the mean clock arrival of the registers that launch into
+the SRAM and capture its read data (slow corner, placement parasitics).
+The lead is chosen against the SRAM input hold time, which is 0.85 ns on
+the address and 1.05 ns on the data and mask pins at the slow corner. With
+the SRAM clocked with its registers, each input would need about 1.8 ns of
+delay cells. Every read path gains the lead, and every write path gives it
+up. The write paths are the shorter ones, since the SRAM setup time is at
+most 0.85 ns and the read clock-to-output is 6.4 ns (512x64) and 5.2 ns
+(64x64).
+
 3. Parameters
 =============
 
@@ -425,9 +449,10 @@ Run r12f, the first to close timing (r12b's global route with a timing ECO
 at the end of the route step), routed 868,290 um2 of standard cells, 53.2% of the same
 core. At 52% and 1.6:1 that gives a core of 3,498,835 um2, about
 2366.0 x 1478.8 um, and a die of about 2386.2 x 1501.5 um. This is the
-outline at RTL freeze. The block as built keeps r10's core of
-2337.60 x 1462.86 um, whose 53.2% lies within the 2-point band that the
-routed check allows.
+outline at RTL freeze. The flow fixes it as a core of 4,929 sites by 391
+rows, 2365.92 x 1477.98 um, and a die of 2386.08 x 1500.66 um
+(3,580,703 um2) with margins of 21 sites and 3 rows. Utilization is then a
+result, reported by the routed check against the 52% target.
 
 The monitor keep-out is a square of 7% of the core area, centred 30% of the
 core width from the west core edge and 35% of the core height from the south
@@ -436,6 +461,12 @@ crosses it.
 
 Sample and configuration ports are on the west edge, LLR ports on the east
 edge, and clock, reset, scan and status ports on the north edge.
+
+Each gate that an input port drives has an antenna diode
+(``sg13g2_antennanp``) beside it on the port's net. The block's abstract
+carries no antenna areas, so the chip's antenna check does not see the
+gates behind an input pin, and the diode protects them whatever wire the
+chip connects there. Outputs are driven by the block's own buffers.
 
 The six bank SRAMs stand in three pairs, one for each 64-bit slice of the
 bank word. In each pair the bank A macro is above in N, with its pins on its
