@@ -60,7 +60,27 @@ set core_area   [expr {$core_width * $core_height}]
 puts [format "Database %s, core %.2f x %.2f um, die %.2f x %.2f um" $odb_file \
   $core_width $core_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
 
+# ---------------------------------------------------------------- outline
+# The core is fixed at RTL freeze (CORE_WIDTH, CORE_HEIGHT in the flow).
+check outline {
+  set settings [read [open $config_file]]
+  set problems {}
+  foreach {variable value} [list CORE_WIDTH $core_width CORE_HEIGHT $core_height] {
+    if {![regexp -line "^export\\s+$variable\\s*\\??=\\s*(\\S+)" $settings -> fixed]} {
+      lappend problems "$variable not set in $config_file"
+    } elseif {abs($fixed - $value) > 0.005} {
+      lappend problems [format "%s is %.2f um, fixed at %.2f um" $variable $value $fixed]
+    }
+  }
+  verdict outline [expr {![llength $problems]}] \
+    [format "core %.2f x %.2f um%s" $core_width $core_height [expr {[llength $problems] ? "; $problems" : ", as fixed"}]]
+}
+
 # ---------------------------------------------------------------- utilization
+# Judged on the routed estimate: repair, the clock tree, hold buffers and
+# the route step's ECO grew r10's placed cells (774,466 um2) by 1.12 to
+# r12f's routed 868,290 um2.
+set routed_growth 1.12
 check utilization {
   set cell_area 0.0
   set macro_area 0.0
@@ -73,10 +93,11 @@ check utilization {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f +/- %.0f)" \
-      $utilization $cell_area $macro_area $core_area $utilization_target $utilization_band]
+  set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set routed [expr {100.0 * ($cell_area * $routed_growth + $macro_area) / $core_area}]
+  verdict utilization [expr {abs($routed - $utilization_target) <= $utilization_band}] \
+    [format "%.1f%% routed estimate, %.1f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f +/- %.0f routed)" \
+      $routed $placed $cell_area $macro_area $core_area $utilization_target $utilization_band]
 }
 
 # ---------------------------------------------------------------- keep-out
