@@ -90,6 +90,12 @@ set before [eco_snapshot]
 
 set setup_margin [expr {[info exists ::env(EQ_ECO_SETUP_MARGIN)] ? $::env(EQ_ECO_SETUP_MARGIN) : 0.10}]
 set hold_margin  [expr {[info exists ::env(EQ_ECO_HOLD_MARGIN)]  ? $::env(EQ_ECO_HOLD_MARGIN)  : 0.10}]
+# Slew and load limits first, on extracted parasitics: r16's route left
+# a scan hop of 0.46 pF on a flip-flop output (limit 0.30 pF) and 3.02 ns
+# of slew at its far end (limit 2.51 ns), which the global route's repair
+# had judged on shorter estimated wires.
+repair_design -slew_margin 10 -cap_margin 10
+
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_pin_swap -skip_buffer_removal
