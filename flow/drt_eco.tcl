@@ -108,6 +108,11 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports test_mode]
 set_false_path -hold -from [get_ports rst_n]
 
+# ---------------------------------------------------------------- input diodes
+# Hold repair puts buffers on input ports' nets (16 in r16), which then
+# stand without the diode beside the first gate.
+source flow/input_diodes.tcl
+
 # ---------------------------------------------------------------- placement of the changes
 set locked {}
 foreach inst [$eco_block getInsts] {
