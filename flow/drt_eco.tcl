@@ -114,17 +114,25 @@ set_false_path -hold -from [get_ports rst_n]
 source flow/input_diodes.tcl
 
 # ---------------------------------------------------------------- placement of the changes
+# A resized slice register (FIRM) may move to the nearest legal site; in
+# r16b an upsized u_acs_bwd.metric_q[46] kept its place and overlapped a
+# locked neighbour (DPL-0033).
 set locked {}
+set firm {}
 foreach inst [$eco_block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set same [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+  if {$same && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$same && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
   }
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $firm { $inst setPlacementStatus FIRM }
 check_placement -verbose
 
 # ---------------------------------------------------------------- nets to route again
