@@ -166,8 +166,9 @@ the run that shows it.
        (2365.92 x 1477.98 um, die 2386.08 x 1500.66 um). Macros, keep-out,
        pins and grid follow from it, and utilization is reported by the
        routed check against 52%. A sign-off goal holds the die area.
-     - run r16, sign-off ``goals`` (``die_area_um2``) and
-       ``make check-routed`` (utilization)
+     - run r16: core 2365.92 x 1477.98 um, 52.0% routed
+       (``make check-routed``); ``make check-placed`` (outline) fails on
+       r10's derived core
    * - C2
      - high
      - Nothing showed that ``make signoff`` from an empty build folder gives
@@ -176,8 +177,10 @@ the run that shows it.
        5 threads pinned in the flow.
      - Every stage, the route step's extraction included, runs on 14
        pinned threads, and the release figures come from one run of the
-       committed flow in a clean checkout with an empty build folder.
-     - run r16
+       committed flow in a clean checkout with an empty build folder. Open:
+       the pin placer gave 16 west pins other places in two such runs, so
+       the pins are to be placed by script.
+     - runs r16 and r17 (stage hashes)
    * - C3
      - high
      - The tree builder balanced each SRAM clock pin with up to 14 delay
@@ -188,7 +191,8 @@ the run that shows it.
      - The SRAM clock pins leave the net before the tree is built and get
        branches of their own, timed 0.80 ns ahead of the mean clock of
        their registers (specification, section 2.1).
-     - runs r14 and r16, ``make check-routed`` (``sram_clock``)
+     - runs r14 and r16: 0.59 to 0.80 ns of lead on the bank SRAMs, 0.19 ns
+       on the centroid store, whose branch runs round the keep-out (open)
    * - C4
      - medium
      - Arrivals spanned 2.509 to 3.990 ns in r12f. 54 word-gated centroid
@@ -199,7 +203,8 @@ the run that shows it.
        builder's balancing buffers over the late end are removed, and
        clock nets are routed on Metal4 and Metal5. The SRAM branches
        (C3) take the place of the late capture clock on the read path.
-     - runs r14, r14u and r16, ``make check-routed`` (``clock``)
+     - runs r14, r14u and r16: skew 1.152 ns, 36 pins beyond 0.50 ns of
+       the mean (r12f 1.482 ns, 54), open in ``signoff/pending``
    * - C5
      - medium
      - The block's abstract carries no antenna areas, so a chip-level wire
@@ -207,11 +212,14 @@ the run that shows it.
        chip's antenna check passes.
      - A diode beside each gate that an input port drives (specification,
        section 9).
-     - run r16, ``make check-routed`` (``diodes``), which fails on r12f
+     - ``make check-routed`` (``diodes``), which fails on r12f and on r16,
+       where global route's hold repair put 16 buffers between ports and
+       their diodes; the ECO places diodes again (not yet run to GDS)
    * - C6
      - medium
      - r12f closed with +0.085 ns setup and +0.087 ns hold, and the outline
        and tree changes move both.
      - The timing ECO stays a scripted part of the route step
-       (``flow/drt_eco.tcl``) and runs in the one run.
-     - run r16
+       (``flow/drt_eco.tcl``) and runs in the one run. It repairs slew and
+       load first, since r16 left two nets over their limits.
+     - run r16: -0.182 / -0.741 ns before the ECO, +0.038 / +0.093 ns after

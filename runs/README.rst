@@ -48,6 +48,14 @@ r12f   6      routed,      57,373       +0.085    0.000     +0.087    0      0  
               extracted
 r13    6      routed,      n/a          -0.203    -0.428    -0.064    0      not run     n/a
               extracted
+r14    6      global       n/a          -0.49     n/a       -0.42     n/a    not run     n/a
+              route
+r14u   6      global       n/a          -1.36     n/a       -0.04     0      not run     n/a
+              route
+r16    6      routed,      57,124       +0.038    0.000     +0.093    0      not run     865,674
+              extracted
+r16b   6      route step   n/a          -0.182    -0.182    -0.741    0      not run     n/a
+              stopped
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -90,6 +98,20 @@ run that the README reports. The DRC of r12e counts the main decks'
 markers (3 M2.a, 7 M2.b) left by its lost patch wires. For the r12 and r13 rows TNS is
 sign-off's total of the failing setup endpoints.
 
+Runs r14 and r14u are placements on the fixed outline whose stages after
+the clock tree were previews (record ``r14_clock_tree.rst``). Their rows
+give the flow's figures at the end of global route: r14's stage stopped
+with GRT-0116 after its hold round, and r14u's setup figure is a global-
+route estimate on one long net that the route did not keep. Run r16 is the
+first run from an empty build folder (commit ``be72b3b``); its row gives
+the route-step ECO's closing extraction, and sign-off passed its slack
+(42 of 42) but failed electrical on two nets. Run r16b repeats r16's route
+step with the electrical repair and the second diode pass in the ECO; its
+row gives the ECO's reading before repair, and the step stopped in the
+ECO's placement check (DPL-0033). Run r16c repeats it with the placement
+fix (record ``r16_closure.rst``). Run r17, from an empty build folder, was
+stopped in its tree stage after its pin placement differed from r16's.
+
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
 figures shown. In r04 the cells and the 951,104 um2 of macros fill 52.1% of
@@ -114,5 +136,7 @@ Record                                  Decision
 ``r11_clock_leaves.rst``                clock leaves, sign-off parasitics; routed ECO trial
 ``r12_grt_rounds.rst``                  trunk repeaters, repair at global route in rounds
 ``r12e_route_eco.rst``                  timing ECO inside the route step; r13 not adopted
+``r14_clock_tree.rst``                  SRAM clock branches, clock layers, tree balance
+``r16_closure.rst``                     closure runs on the fixed outline, r16 to r17
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

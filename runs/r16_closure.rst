@@ -105,9 +105,70 @@ run, since it changes the tree.
 4. Run r16b
 ===========
 
-(Filled in below from the run.)
+Run r16b copied r16's build folder up to its global route and ran the
+route step and the stages after it with commit ``01b98b9``. The detailed
+router repeated r16's counts in every pass (15,342, 6,410, 5,698, 153, 0,
+then the antenna rounds 1,059, 161, 129, 0 and 178, 45, 42, 0). The ECO
+read the same extraction as r16 (setup -0.182 ns, hold -0.741 ns, the
+same four slew and two load violators), then:
 
-5. Stages that r16b takes from r16
-==================================
+.. code-block:: text
 
-(Filled in below from run r17.)
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0035] Found 23 fanout violations.
+   [INFO RSZ-0036] Found 2 capacitance violations.
+   [INFO RSZ-0038] Inserted 32 buffers in 26 nets.
+   [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 261 hold buffers.
+   [INFO FLW-0976] 17 antenna diodes added beside the gates of the input ports
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_acs_bwd.metric_q\[46\]$_DFF_PN0_ (sg13g2_sdfrbpq_2) overlaps _126915_ (sg13g2_xnor2_1)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Setup repair had upsized a state-metric register, which the slice script
+places FIRM. The ECO's placement moved only new and resized cells whose
+status was PLACED and locked the rest, so the register kept its site over
+a locked neighbour. From commit ``ed1cd93`` a resized FIRM cell is placed
+like a new one and made FIRM again afterwards. The route step was started
+again with that commit (r16c) 1 h 5 min before the work was handed in; its
+state then is given in the README.
+
+5. Reproduction from an empty build folder (r17)
+================================================
+
+Run r17 ran commit ``01b98b9`` from an empty build folder on 14 threads,
+to compare its databases with r16's by the SHA-1 that the flow logs for
+each stage. The commits between ``be72b3b`` and ``01b98b9`` change nothing
+that the stages up to global route read, except the diode script, whose
+first pass gives the same cells and names.
+
+=====================  ======================  ======================
+Stage                  r16                     r17
+=====================  ======================  ======================
+1_synth                fb997da412e2c87d4403    same
+2_1_floorplan          f12269efb33409f505e7    same
+2_4_floorplan_pdn      190e779f6ddcc197b93a    same
+3_1_place_gp_skip_io   b79a3fcac40011de1114    same
+3_2_place_iop          8df8888e8c79c324129f    0069be8f73c5e9f533fb
+3_5_place_dp           380913e3214ed67ff006    58f9e908adc7337d2a82
+=====================  ======================  ======================
+
+The pin placer put 16 of the west pins (``s_axis_tdata``) at other
+places in the two runs, up to 6.7 um apart, from the same database and
+constraints, and every later stage differs from there. The flow's pins
+are placed by ``place_pins`` within each edge's group, so a run of the
+same commit from an empty build folder does not give r16's database bit
+for bit. Placing every pin by script at a fixed position would remove
+that freedom. r17 was stopped in its tree stage to free the machine.
+
+6. What is left
+===============
+
+* A run of the current flow to GDS and its full sign-off: r16c was
+  running when the work was handed in.
+* The centroid store's SRAM branch crosses the monitor keep-out (section
+  3), and 36 register clock pins lie beyond 0.50 ns of the mean.
+* Pins placed at fixed positions, so that a run repeats from an empty
+  build folder.
+* The views, the integration notes' figures, ``runs/signoff.csv`` and the
+  extra DRC decks wait for a database that passes sign-off.

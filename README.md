@@ -7,28 +7,31 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r12f](runs/layout_r12f.png)
+![Layout of run r16](runs/layout_r16.png)
 
-The picture shows the final database of run r12f (made by `flow/layout_image.tcl`
-and `flow/layout_image.py`): SRAM macros in grey, the monitor keep-out
-hatched, the slice-placed state-metric and branch-metric registers in red,
-standard cells in blue without fill, and TopMetal1 straps. Runs r11 to
-r12f keep r10's floorplan and placement.
+The picture shows the final database of run r16 on the fixed outline
+(made by `flow/layout_image.tcl` and `flow/layout_image.py`): SRAM macros
+in grey, the monitor keep-out hatched, the slice-placed state-metric and
+branch-metric registers in red, standard cells in blue without fill, and
+TopMetal1 straps. r16 has not passed sign-off (below).
 
-**Status: signed off (SIGNOFF PASS).** Run r12f (the flow scripts and `flow/config.mk`
-defaults of the commit that added its record to `runs/r12e_route_eco.rst`;
-the route step on 10 threads) takes r12b's clock tree and global route,
-routes to GDS with 0 global-route overflow and 0 detailed-route
-violations, and mends the last timing misses at the end of the route
-step, on extracted parasitics (`flow/drt_eco.tcl`: 11 cells resized, 5
-setup and 128 hold buffers, only the changed nets routed again).
-On its final database `signoff run` passes all 29 checks, DRC (the kit's
-main decks) and LVS included, and ends SIGNOFF PASS. The project's own
-clock-band check stays open. The
-figures below come from r12f unless the table names another run, and from
-the bench on the same commit. `runs/signoff.csv` records the main figures
-of r12f's sign-off run (`signoff run --record`). The RTL is frozen from
-this commit.
+**Status: not signed off on the fixed outline.** The last SIGNOFF PASS is
+run r12f (commit `73ef0fc`), on r10's derived core of 2337.60 x 1462.86 um,
+with stages joined from four runs. The flow now fixes the outline of
+specification section 9 (core 2365.92 x 1477.98 um, die 2386.08 x 1500.66
+um), pins 14 threads for every stage, clocks each SRAM on a branch of its
+own 0.80 ns ahead of its registers, routes clock nets on Metal4 and Metal5,
+balances the gated branches, and puts an antenna diode beside each input's
+first gate. Run r16 is the first run of that flow from an empty build
+folder (commit `be72b3b`, 2 h 22 min to the hand-off views). Sign-off read
+its database as below (the run was stopped before drc and lvs): slack
+passed 42 of 42 items and clocks 10 of 10, and electrical failed on two
+nets. The route-step ECO has since gained an electrical repair, a second
+diode pass and a placement fix (commits `477695c`, `01b98b9`, `ed1cd93`),
+and no run of those scripts has reached GDS yet (run r16b stopped in the
+ECO's placement check, `runs/r16_closure.rst`). The figures below come
+from r16 unless the table names another run. The RTL is frozen from
+`73ef0fc`.
 
 ## Targets and measured results
 
@@ -37,26 +40,24 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func, slow corner | 8.70 ns | setup WNS +0.085 ns after extraction (+1.866 typical, +2.687 fast) | r12f, signoff |
-| Clock, shift | 40.0 ns | setup WNS +24.08 ns after extraction, slow corner | r12f, signoff |
-| Hold, slow and fast | >= 0 | +0.169 ns slow, +0.113 ns typical, +0.087 ns fast after extraction, both modes | r12f, signoff |
-| Clock-pin slew, typical | 150 ps | 129.5 ps worst, 0 of 4,949 pins over (r12f's clock tree is r12b's; its clocks check passes) | r12b, signoff |
-| Clock skew, insertion | measured | skew 1.482 ns, insertion 2.509 to 3.990 ns (mean 2.912 ns), slow corner, extracted; 54 pins beyond the project's 0.50 ns band | r12f, own routed check |
+| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.038 ns after the route-step ECO (its own extraction); sign-off's slack check passed 42 of 42 items | r16 |
+| Hold, slow and fast | >= 0 | +0.093 ns after the route-step ECO (its own extraction); passed at sign-off | r16 |
+| Slew and load limits | the kit's | 2 nets over: 0.46 pF scan hop (limit 0.30 pF, 3.01 ns slew against 2.51 ns), 0.61 pF (limit 0.60 pF) | r16, signoff |
+| SRAM clock ahead of its registers | at or ahead | lead 0.59 to 0.80 ns on the six bank SRAMs, 0.19 ns on the centroid store (extracted, slow corner) | r16, own routed check |
+| Register clock spread | 0.50 ns of the mean (own) | insertion 2.479 to 3.631 ns (mean 2.893 ns), skew 1.152 ns; 36 pins beyond the band (r12f: 1.482 ns, 54 pins) | r16, own routed check |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 52,979 placed (r10), 57,373 routed (BM_W = 6) | r12f |
-| Utilization | 52% | 53.2% routed (cells without fill, plus macros, over the core) | r12f, own routed check |
-| Outline | about 1.6:1 | core 2337.60 x 1462.86 um (1.60:1) | r10 |
-| Keep-out | 7% of core, no cells, no Metal1-5 | 489.3 um square, no cells or Metal1-5 shapes | r12f, own routed check |
-| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r12f, own routed check |
-| Scan | 8 chains, full scan | 8 chains of 618 or 619; shift simulation of the final netlist passes (5,085 bits) | r12f, `make scan-shift` |
-| Layers | Metal2-5 signals, no TopMetal2 | as required | r12f, own routed check |
-| Controls after reset (four-state) | no unknown | none unknown for 200 cycles in the final netlist | r12f, `make reset-xcheck` |
-| Global-route overflow | 0 | 0 | r12f |
-| Detailed-route violations | 0 | 0 (after the flow's two antenna rounds, and again after the ECO's route and its antenna round) | r12f |
-| Static IR drop | 3% per rail | 0.127% VDD, 0.127% VSS (supplies at the TopMetal1 pins) | r12f, signoff |
-| Power, workload at 8.70 ns, typical | reported | 97.10 mW | r12f, signoff |
-| DRC, LVS | clean | DRC 0 markers (the kit's main rules; extra rules left out, see below); LVS passes (11 of 11) | r12f, signoff |
+| Placed cells | about 32,000 | 57,124 routed (BM_W = 6) | r16, own routed check |
+| Utilization | 52% | 52.0% routed (cells without fill, plus macros, over the core) | r16, own routed check |
+| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r16 |
+| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r16, own routed check |
+| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r16, own routed check |
+| Input antenna diodes | beside each input's first gate | 18 of 34 gates; 16 hold buffers put on sample inputs at global route stood without one | r16, own routed check |
+| Scan | 8 chains, full scan | 8 chains of 618 or 619 | r16 placement |
+| Layers | Metal2-5 signals, no TopMetal2 | as required | r16, own routed check |
+| Global-route overflow | 0 | 0 | r16 |
+| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r16 |
+| DRC, LVS | clean | not run on the fixed outline (r16's sign-off was stopped before them); r12f: DRC 0 markers on the main decks, LVS 11 of 11 | r12f, signoff |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -65,32 +66,26 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- The project's clock band: 54 pins beyond 0.50 ns of the mean insertion
-  (word-gated centroid registers behind far leaf buffers, up to 3.990 ns
-  against a mean of 2.912 ns). These registers capture the centroid
-  SRAM's read data, so their late clock adds to setup slack on that path;
-  the band is the project's own target and is listed in `signoff/pending`.
-- The timing ECO's margins (0.10 ns setup and hold) are judged on cells
-  that it adds without wire until the step's closing extraction. On r12f
-  that extraction and sign-off agree (+0.085 ns setup, +0.087 ns hold at
-  their worst corners).
-- Run r12e (the same ECO, extracted inside the router's session) lost the
-  router's patch wires and failed sign-off's routing and DRC checks; it is
-  not adopted (`runs/r12e_route_eco.rst`, section 4).
-- Trials not adopted (`runs/r12_grt_rounds.rst`, `runs/r12e_route_eco.rst`):
-  an earlier clock on the centroid SRAM (r12c), a last repair round after
-  the antenna step at global route (r12d), and a hold round for the SRAM
-  inputs on the clock tree (r13: SRAM hold met, but setup -0.203 ns and a
-  shift-mode port skew of 1.297 ns against 1.2 ns). A routed ECO in a new
-  session was tried again and dropped: the detailed router misreads
-  stored wires with extended ends (DRT-1010) and, past that, routed every
-  net again beside its stored wires.
-- DRC is judged with the kit's main decks only (`decks.extra_rules =
-  false`, which the sign-off command allows over 10,000 cells, as at a
-  release, and notes on every run). On r11, r12b and r12f the main decks
-  found 0 markers. An earlier run of r11 with the extra rules found 0
-  markers in five of the six extra decks; the sixth had not ended after
-  2 h 55 min, so the extra rules stay unjudged.
+- A run of the current flow to GDS and a full sign-off of it. Every item
+  in `signoff/pending` comes from r16 and has a fix in the flow that has
+  not yet been run to GDS: the electrical repair and the second diode pass
+  in the route-step ECO, and the placement of resized slice registers.
+- The register clock band (36 pins beyond 0.50 ns of the mean in r16), and
+  the centroid store's SRAM branch, whose straight line crosses the
+  monitor keep-out, so one hop runs round it and its lead fell from
+  0.80 ns at the tree stage to 0.19 ns after routing.
+- Reproduction. The IO placer gave 16 west pins different positions in two
+  runs of the same scripts on 14 threads (r16 and r17, up to 6.7 um apart;
+  every stage before it gave the same database). Until the pins are placed
+  by script at fixed positions, a run from an empty build folder cannot
+  give r16's database bit for bit.
+- The hand-off views in `views/` are built from r12f's database and are
+  refreshed from the release run (`make handoff views-refresh
+  integration-tables`); `doc/integration.rst` carries r12f's figures until
+  then.
+- DRC with the kit's extra decks (`make drc-extra`, over three hours) has
+  not been run on a database of the fixed outline. On r11 five of the six
+  extra decks found 0 markers; the sixth had not ended after 2 h 55 min.
 
 ## Tools
 
@@ -109,7 +104,11 @@ Verilator, KLayout and Python 3.
 | `make place` | synthesis through detailed placement in `build/flow` |
 | `make check-placed` | the placed-design check (floorplan, keep-out, pins, scan, slices) |
 | `make cases` | regenerates the bench cases from the reference model |
-| `make signoff` | the flow to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | the flow to GDS and the hand-off views, then `signoff run` and the project's own checks |
+| `make handoff` | the hand-off views of the routed database (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest) |
+| `make check-views` | the views' own check: Liberty against flat timing of the routed block, LEF against the database |
+| `make check-routed` | the routed check: utilization, slices, keep-out, layers, input diodes, clock band, SRAM clock lead |
+| `make drc-extra` | one drc run with the kit's extra rule decks, on the release GDS |
 
 The test command is `make ci`, which `.ci/run` calls.
 
@@ -123,5 +122,6 @@ The test command is `make ci`, which `.ci/run` calls.
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | ORFS configuration, Tcl hooks and checks |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, design review and verification plan |
-| `runs/` | run table, run records and the layout picture |
+| `doc/` | specification, interface, integration notes, design review and verification plan |
+| `runs/` | run table, run records and the layout pictures |
+| `views/` | committed text views of the hand-off (LEF, Liberty, SDC, manifest), made by `make views-refresh` |
