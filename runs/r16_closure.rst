@@ -170,5 +170,10 @@ that freedom. r17 was stopped in its tree stage to free the machine.
   3), and 36 register clock pins lie beyond 0.50 ns of the mean.
 * Pins placed at fixed positions, so that a run repeats from an empty
   build folder.
+* The views' own check on r16's views passed setup and hold at every
+  input (within 0.1 ps) and every LEF item, and failed clock-to-output on
+  ``status_len_error`` and ``status_cfg_error`` by 26 to 40 ps over its
+  25 ps tolerance at all three corners. These outputs drive about 0.5 pF
+  of their own net inside the block.
 * The views, the integration notes' figures, ``runs/signoff.csv`` and the
   extra DRC decks wait for a database that passes sign-off.

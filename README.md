@@ -83,6 +83,13 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   refreshed from the release run (`make handoff views-refresh
   integration-tables`); `doc/integration.rst` carries r12f's figures until
   then.
+- The views' own check on r16's views (`make check-views`): setup and
+  hold of every input agree with flat timing within 0.1 ps at all three
+  corners, and the LEF's size, pins, supply straps and keep-out opening
+  match the database, but the models' clock-to-output of
+  `status_len_error` and `status_cfg_error` is 26 to 40 ps early against
+  the 25 ps tolerance. These outputs drive about 0.5 pF of their own
+  net inside the block, between the model's load points.
 - DRC with the kit's extra decks (`make drc-extra`, over three hours) has
   not been run on a database of the fixed outline. On r11 five of the six
   extra decks found 0 markers; the sixth had not ended after 2 h 55 min.
