@@ -22,6 +22,7 @@ namespace eval ::eq_sram_clock {
   variable master [[ord::get_db] findMaster sg13g2_buf_8]
   variable count  0
   variable obstacles {}
+  variable walls {}
 
   # macros and hard placement blockages, in um, 3 um wider all round
   foreach inst [$block getInsts] {
@@ -36,8 +37,60 @@ namespace eval ::eq_sram_clock {
       continue
     }
     set box [$blockage getBBox]
-    lappend obstacles [list [expr {[$box xMin] / $dbu - 3}] [expr {[$box yMin] / $dbu - 3}] \
-                            [expr {[$box xMax] / $dbu + 3}] [expr {[$box yMax] / $dbu + 3}]]
+    set wall [list [expr {[$box xMin] / $dbu - 3}] [expr {[$box yMin] / $dbu - 3}] \
+                   [expr {[$box xMax] / $dbu + 3}] [expr {[$box yMax] / $dbu + 3}]]
+    lappend obstacles $wall
+    # the keep-out (the only hard blockage wider than 100 um) is also
+    # a wall that no branch may cross: its layers are closed to routing
+    if {[lindex $wall 2] - [lindex $wall 0] > 100} {
+      lappend walls $wall
+    }
+  }
+
+  # does the straight segment cross a wall? (sampled every 1 um)
+  proc crosses {x0 y0 x1 y1} {
+    variable walls
+    set n [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0))))}]
+    foreach box $walls {
+      lassign $box bx0 by0 bx1 by1
+      for {set i 0} {$i <= $n} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($n)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($n)}]
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  # way points from (x0, y0) to (x1, y1): none if the straight line is
+  # clear, else the wall corner (2 um further out) that gives the
+  # shortest path of two clear legs
+  proc way {x0 y0 x1 y1} {
+    variable walls
+    if {![crosses $x0 $y0 $x1 $y1]} {
+      return {}
+    }
+    set best {}
+    foreach box $walls {
+      lassign $box bx0 by0 bx1 by1
+      foreach corner [list [list [expr {$bx0 - 2}] [expr {$by0 - 2}]] [list [expr {$bx1 + 2}] [expr {$by0 - 2}]] \
+                           [list [expr {$bx0 - 2}] [expr {$by1 + 2}]] [list [expr {$bx1 + 2}] [expr {$by1 + 2}]]] {
+        lassign $corner cx cy
+        if {[crosses $x0 $y0 $cx $cy] || [crosses $cx $cy $x1 $y1]} {
+          continue
+        }
+        set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+          set best [list $length $cx $cy]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 974 "No clear way round the keep-out from ($x0, $y0) to ($x1, $y1)"
+    }
+    return [list [lrange $best 1 2]]
   }
 
   # a point moved out of any obstacle, to its nearest edge
@@ -137,19 +190,30 @@ foreach sram $eq_srams {
   set arrivals [lmap pin $registers { ::eq_sram_clock::arrival $pin }]
   set target [expr {[::eq_sram_clock::mean $arrivals] - $::eq_sram_clock_lead}]
 
-  # first chain: one buffer for every step of the way
+  # first chain: one buffer for every step of the way, along straight
+  # legs that go round the keep-out (a buffer at each corner)
   lassign [::eq_sram_clock::location $clock_pin] pin_x pin_y
-  set length [expr {abs($pin_x - $eq_root_x) + abs($pin_y - $eq_root_y)}]
-  set stages [expr {max(1, int(ceil($length / $::eq_sram_clock_step)))}]
+  set points [concat [list [list $eq_root_x $eq_root_y]] \
+                     [::eq_sram_clock::way $eq_root_x $eq_root_y $pin_x $pin_y] \
+                     [list [list $pin_x $pin_y]]]
+  if {[llength $points] > 2} {
+    utl::info FLW 975 [format "%s: branch round the keep-out by (%.1f, %.1f)" $name {*}[lindex $points 1]]
+  }
   set chain {}
   set driver_net [::eq_sram_clock::output_net $eq_root]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set inst [::eq_sram_clock::buffer [expr {$eq_root_x + $fraction * ($pin_x - $eq_root_x)}] \
-                                      [expr {$eq_root_y + $fraction * ($pin_y - $eq_root_y)}]]
-    [$inst findITerm A] connect $driver_net
-    set driver_net [::eq_sram_clock::output_net $inst]
-    lappend chain $inst
+  for {set leg 1} {$leg < [llength $points]} {incr leg} {
+    lassign [lindex $points [expr {$leg - 1}]] x0 y0
+    lassign [lindex $points $leg] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, int(ceil($length / $::eq_sram_clock_step)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set fraction [expr {double($stage) / $stages}]
+      set inst [::eq_sram_clock::buffer [expr {$x0 + $fraction * ($x1 - $x0)}] \
+                                        [expr {$y0 + $fraction * ($y1 - $y0)}]]
+      [$inst findITerm A] connect $driver_net
+      set driver_net [::eq_sram_clock::output_net $inst]
+      lappend chain $inst
+    }
   }
   $clock_pin connect $driver_net
 
