@@ -177,10 +177,13 @@ the run that shows it.
        5 threads pinned in the flow.
      - Every stage, the route step's extraction included, runs on 14
        pinned threads, and the release figures come from one run of the
-       committed flow in a clean checkout with an empty build folder. Open:
-       the pin placer gave 16 west pins other places in two such runs, so
-       the pins are to be placed by script.
-     - runs r16 and r17 (stage hashes)
+       committed flow in a clean checkout with an empty build folder. The
+       pin placer gave 16 west pins other places in two such runs (r16,
+       r17), so every pin is now placed by script at a fixed position in
+       name order (``flow/pins.tcl``, from ``e1648cb``); the pin placer
+       then finds none to place.
+     - runs r16 and r17 (stage hashes); run r18 (pins by script, 67 of 67
+       signal pins at their positions, FLW-0940)
    * - C3
      - high
      - The tree builder balanced each SRAM clock pin with up to 14 delay
@@ -192,7 +195,10 @@ the run that shows it.
        branches of their own, timed 0.80 ns ahead of the mean clock of
        their registers (specification, section 2.1).
      - runs r14 and r16: 0.59 to 0.80 ns of lead on the bank SRAMs, 0.19 ns
-       on the centroid store, whose branch runs round the keep-out (open)
+       on the centroid store, whose straight branch crossed the keep-out,
+       so that one hop ran round it. From ``e1648cb`` a branch whose
+       straight line crosses the keep-out goes by its nearest clear corner
+       with a buffer there; run r18: see ``runs/r18_release.rst``
    * - C4
      - medium
      - Arrivals spanned 2.509 to 3.990 ns in r12f. 54 word-gated centroid
@@ -223,3 +229,35 @@ the run that shows it.
        (``flow/drt_eco.tcl``) and runs in the one run. It repairs slew and
        load first, since r16 left two nets over their limits.
      - run r16: -0.182 / -0.741 ns before the ECO, +0.038 / +0.093 ns after
+
+3. Hand-off view findings
+=========================
+
+Found by the views' own check (``make check-views``), which compares the
+block's Liberty models with flat timing of the routed block at each
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - V1
+     - medium
+     - On r16's views the models' clock-to-output of ``status_len_error``
+       and ``status_cfg_error`` differed from flat timing by 26 to 40 ps,
+       against a tolerance of 25 ps. The global placer had put the buffer
+       that the flow adds on each output port beside the logic that drives
+       it, about 1.3 mm from the north pins, so the port net carried about
+       0.5 pF inside the block, and the model's delay tables interpolate
+       between load points far from the chip's load.
+     - Each output port's buffer is moved beside its pin before the first
+       legalization (``flow/legalize.tcl``, from ``e1648cb``); the long
+       wire is then inside the block, where placement repair buffers it
+       and timing holds it to the port budget.
+     - ``make check-views`` on r16 (failed) and on r18 (see
+       ``runs/r18_release.rst``)

@@ -96,6 +96,66 @@ set hold_margin  [expr {[info exists ::env(EQ_ECO_HOLD_MARGIN)]  ? $::env(EQ_ECO
 # had judged on shorter estimated wires.
 repair_design -slew_margin 10 -cap_margin 10
 
+# Nets that repair_design leaves over a slew or load limit: in r18 two
+# single-load nets of about 0.6 pF on their routed wires (drivers
+# _119459_, a nor2_2 with a 0.30 pF limit, and _156072_, a nand2_2 with
+# 0.60 pF) were left as they were, since repair judged them by the
+# Steiner length between their pins (about 0.55 mm), not by the routed
+# wire. Each such net gets a strong buffer beside its driver, which
+# then takes the whole wire (sg13g2_buf_8: 2.4 pF limit).
+proc eco_overloaded_nets {} {
+  set report $::env(REPORTS_DIR)/5_route_eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets {}
+  set violated 0
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line]} { continue }
+    incr violated
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      close $in
+      error "ECO: unread line in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      close $in
+      error "ECO: no pin $name ($report)"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+  }
+  close $in
+  return [dict keys $nets]
+}
+# The buffer is put in by odb so that the routed net keeps its name and
+# extracted parasitics and is now driven by the buffer, while the driver
+# gets a new net of a few microns; repair then reads the long wire on the
+# buffer's output, as it will be routed again.
+set eco_strong 0
+set eco_buf_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach name [eco_overloaded_nets] {
+  set net [$eco_block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { continue }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $eco_block $eco_buf_master eco_drive_$eco_strong]
+  set short [odb::dbNet_create $eco_block eco_drive_${eco_strong}_net]
+  $short setSigType SIGNAL
+  $driver disconnect
+  $driver connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr eco_strong
+}
+utl::info FLW 979 "ECO: $eco_strong nets over a slew or load limit after repair given a buffer beside the driver"
+
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_pin_swap -skip_buffer_removal
