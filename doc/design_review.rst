@@ -166,7 +166,7 @@ the run that shows it.
        (2365.92 x 1477.98 um, die 2386.08 x 1500.66 um). Macros, keep-out,
        pins and grid follow from it, and utilization is reported by the
        routed check against 52%. A sign-off goal holds the die area.
-     - run r16: core 2365.92 x 1477.98 um, 52.0% routed
+     - runs r16 and r18: core 2365.92 x 1477.98 um, 52.0% and 51.8% routed
        (``make check-routed``); ``make check-placed`` (outline) fails on
        r10's derived core
    * - C2
@@ -198,7 +198,8 @@ the run that shows it.
        on the centroid store, whose straight branch crossed the keep-out,
        so that one hop ran round it. From ``e1648cb`` a branch whose
        straight line crosses the keep-out goes by its nearest clear corner
-       with a buffer there; run r18: see ``runs/r18_release.rst``
+       with a buffer there; run r18: 0.58 to 0.86 ns of lead on all
+       seven SRAMs, 0.861 ns on the centroid store
    * - C4
      - medium
      - Arrivals spanned 2.509 to 3.990 ns in r12f. 54 word-gated centroid
@@ -210,7 +211,8 @@ the run that shows it.
        clock nets are routed on Metal4 and Metal5. The SRAM branches
        (C3) take the place of the late capture clock on the read path.
      - runs r14, r14u and r16: skew 1.152 ns, 36 pins beyond 0.50 ns of
-       the mean (r12f 1.482 ns, 54), open in ``signoff/pending``
+       the mean (r12f 1.482 ns, 54); run r18: 1.366 ns, 67 pins; open in
+       ``signoff/pending``
    * - C5
      - medium
      - The block's abstract carries no antenna areas, so a chip-level wire
@@ -220,7 +222,8 @@ the run that shows it.
        section 9).
      - ``make check-routed`` (``diodes``), which fails on r12f and on r16,
        where global route's hold repair put 16 buffers between ports and
-       their diodes; the ECO places diodes again (not yet run to GDS)
+       their diodes; the ECO places diodes again, and run r18 passes
+       (34 of 34 gates, 25 diodes placed by the ECO)
    * - C6
      - medium
      - r12f closed with +0.085 ns setup and +0.087 ns hold, and the outline
@@ -228,7 +231,10 @@ the run that shows it.
      - The timing ECO stays a scripted part of the route step
        (``flow/drt_eco.tcl``) and runs in the one run. It repairs slew and
        load first, since r16 left two nets over their limits.
-     - run r16: -0.182 / -0.741 ns before the ECO, +0.038 / +0.093 ns after
+     - run r16: -0.182 / -0.741 ns before the ECO, +0.038 / +0.093 ns after;
+       run r18: -0.875 / -0.015 ns before, +0.034 / +0.099 ns after, and
+       two routed nets of 0.63 and 0.69 pF left over their load limits,
+       which the ECO now buffers at the driver (``3a72349``, run r18e)
 
 3. Hand-off view findings
 =========================
@@ -260,4 +266,4 @@ corner.
        wire is then inside the block, where placement repair buffers it
        and timing holds it to the port budget.
      - ``make check-views`` on r16 (failed) and on r18 (see
-       ``runs/r18_release.rst``)
+       ``runs/r18_closure.rst``)

@@ -15,11 +15,11 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r12f
+The figures below are taken from the hand-off views of run r18
 (``6_final.odb`` of the base flow). Tables marked as generated are written
 by ``make integration-tables`` from the views of the run named in them,
 and are refreshed with the views of each new run. Figures in the text that
-carry the label r12f are refreshed by hand.
+carry the label r18 are refreshed by hand.
 
 2. Views
 ========
@@ -65,14 +65,14 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r12f, generated from its hand-off views (make integration-tables).
+Figures of run r18, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
 ====================================  ===========================================================
-die                                   2357.76 x 1485.54 um
-monitor keep-out                      (466.56, 275.94) to (956.16, 771.12) um, 489.60 x 495.18 um
-TopMetal1 straps across the keep-out  13, at x = 476.18 to 929.78 um
+die                                   2386.08 x 1500.66 um
+monitor keep-out                      (472.32, 279.72) to (967.68, 778.68) um, 495.36 x 498.96 um
+TopMetal1 straps across the keep-out  14, at x = 476.18 to 967.58 um
 ====================================  ===========================================================
 
 .. end generated: outline
@@ -86,7 +86,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r12f, generated from its hand-off views (make integration-tables).
+Figures of run r18, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -96,20 +96,20 @@ Port                  Dir     Bits  Edge   Layer   Place (um)
 ``m_axis_tlast``      output  1     east   Metal3  498.54
 ``m_axis_tuser``      output  9     east   Metal3  499.38 to 506.10
 ``m_axis_tdata``      output  12    east   Metal3  506.94 to 516.18
-``scan_in``           input   8     north  Metal2  1094.88 to 1101.60
-``scan_en``           input   1     north  Metal2  1102.56
-``test_mode``         input   1     north  Metal2  1103.52
-``rst_n``             input   1     north  Metal2  1104.48
-``clk``               input   1     north  Metal2  1105.44
-``status_idle``       output  1     north  Metal2  1106.40
-``status_len_error``  output  1     north  Metal2  1107.36
-``status_cfg_error``  output  1     north  Metal2  1108.32
-``scan_out``          output  8     north  Metal2  1109.28 to 1116.00
-``s_axis_tvalid``     input   1     west   Metal3  771.54
-``s_axis_tready``     output  1     west   Metal3  772.38
-``s_axis_tlast``      input   1     west   Metal3  773.22
-``s_axis_tuser``      input   1     west   Metal3  774.06
-``s_axis_tdata``      input   16    west   Metal3  774.90 to 787.50
+``scan_in``           input   8     north  Metal2  1101.60 to 1108.32
+``scan_en``           input   1     north  Metal2  1109.28
+``test_mode``         input   1     north  Metal2  1110.24
+``rst_n``             input   1     north  Metal2  1111.20
+``clk``               input   1     north  Metal2  1112.16
+``status_cfg_error``  output  1     north  Metal2  1113.12
+``status_idle``       output  1     north  Metal2  1114.08
+``status_len_error``  output  1     north  Metal2  1115.04
+``scan_out``          output  8     north  Metal2  1116.00 to 1122.72
+``s_axis_tvalid``     input   1     west   Metal3  786.66
+``s_axis_tready``     output  1     west   Metal3  787.50
+``s_axis_tlast``      input   1     west   Metal3  788.34
+``s_axis_tuser``      input   1     west   Metal3  789.18
+``s_axis_tdata``      input   16    west   Metal3  790.02 to 802.62
 ====================  ======  ====  =====  ======  ==================
 
 .. end generated: pins
@@ -123,13 +123,13 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r12f, generated from its hand-off views (make integration-tables).
+Figures of run r18, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
 =======  ======  ======  =========  ==========  ================
-``VDD``  power   31      TopMetal1  2.20        60.38 to 2328.38
-``VSS``  ground  32      TopMetal1  2.20        22.58 to 2319.12
+``VDD``  power   32      TopMetal1  2.20        60.38 to 2355.60
+``VSS``  ground  32      TopMetal1  2.20        22.58 to 2366.18
 =======  ======  ======  =========  ==========  ================
 
 .. end generated: supply
@@ -140,7 +140,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was 0.127% on each rail in run r12f, with
+The static drop inside the block was at most 0.159% on either rail in run r18, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -169,14 +169,14 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r12f, generated from its hand-off views (make integration-tables).
+Figures of run r18, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
 ===============  =============  ===========  =========  ============================
-slow_1p08V_125C  2.210          3.736        2.864      2.721 / 3.007
-typ_1p20V_25C    1.390          2.465        1.779      1.690 / 1.868
-fast_1p32V_m40C  0.945          1.731        1.185      1.126 / 1.245
+slow_1p08V_125C  1.595          3.408        2.687      2.553 / 2.822
+typ_1p20V_25C    1.020          2.173        1.677      1.594 / 1.761
+fast_1p32V_m40C  0.708          1.512        1.119      1.063 / 1.175
 ===============  =============  ===========  =========  ============================
 
 .. end generated: insertion
@@ -186,9 +186,9 @@ registers lie one mean insertion behind it, so the pin is reached that
 much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
-the chip's tree must balance four sinks of about 2.9 ns of insertion at
-the slow corner (r12f) against its own registers. Inside the block the
-register clock pins spread over 1.48 ns at the slow corner in r12f, and
+the chip's tree must balance four sinks of about 2.7 ns of insertion at
+the slow corner (r18) against its own registers. Inside the block the
+register clock pins spread over 1.37 ns at the slow corner in r18, and
 the registers at the ports lie within the sign-off band around the mean.
 
 7. Port timing
@@ -207,27 +207,26 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r12f, generated from its hand-off views (make integration-tables).
+Figures of run r18, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
 ===================  ===========  ===========  ======================  =====================
-west inputs, func    3.50         8.70         +3.113                  +0.212
-west output, func    3.50         8.70         +3.935                  +0.455
-east input, func     4.35         8.70         +0.957                  +0.720
-east outputs, func   4.35         8.70         +3.068                  +0.279
-north outputs, func  4.35         8.70         +2.711                  +0.139
-every input, shift   10.00        40.00        +23.084                 +0.206
-every output, shift  10.00        40.00        +28.361                 +0.139
+west inputs, func    3.50         8.70         +2.566                  +0.445
+west output, func    3.50         8.70         +4.324                  +0.315
+east input, func     4.35         8.70         +0.478                  +0.606
+east outputs, func   4.35         8.70         +2.836                  +0.330
+north outputs, func  4.35         8.70         +2.927                  +0.252
+every input, shift   10.00        40.00        +23.516                 +0.276
+every output, shift  10.00        40.00        +28.486                 +0.252
 ===================  ===========  ===========  ======================  =====================
 
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates, and
-its worst figures in run r12f were +0.085 ns setup and +0.087 ns hold
-over all corners and modes. The models
-give the clock-to-output of the status outputs up to 22 ps early in r12f
-(section 11), so a chip budget on them should keep 25 ps in hand.
+its worst figures in run r18 were +0.034 ns setup and +0.099 ns hold
+over all corners and modes. The models give every output's
+clock-to-output within 1.0 ps of flat timing in r18 (section 11).
 
 8. Reset
 ========
@@ -248,19 +247,19 @@ order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r12f, generated from its hand-off views (make integration-tables).
+Figures of run r18, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register
 =====  ==============  ===============  ======  =====================================================  =====================================================
-0      ``scan_in[0]``  ``scan_out[0]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[0]$_DFF_P_``    ``u_buf.g_capture[0].g_macro[0].part_q[23]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[24]$_DFF_P_``   ``u_buf.g_capture[0].g_macro[0].part_q[33]$_DFF_P_``
-2      ``scan_in[2]``  ``scan_out[2]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[43]$_DFF_P_``   ``u_buf.alpha_q[56]$_DFF_P_``
-3      ``scan_in[3]``  ``scan_out[3]``  618     ``g_bmu_sample[3].sample_q_q[1]$_DFFE_PP_``            ``u_buf.alpha_q[4]$_DFF_P_``
-4      ``scan_in[4]``  ``scan_out[4]``  618     ``u_buf.alpha_q[23]$_DFF_P_``                          ``u_buf.alpha_q[62]$_DFF_P_``
-5      ``scan_in[5]``  ``scan_out[5]``  618     ``u_buf.alpha_q[50]$_DFF_P_``                          ``smp_q_q[4]$_DFFE_PP_``
-6      ``scan_in[6]``  ``scan_out[6]``  618     ``u_buf.g_capture[0].g_macro[2].part_q[129]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[155]$_DFF_P_``
-7      ``scan_in[7]``  ``scan_out[7]``  618     ``u_buf.alpha_q[138]$_DFF_P_``                         ``u_llr.forward_sum_q[6]$_DFF_PN0_``
+0      ``scan_in[0]``  ``scan_out[0]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[0]$_DFF_P_``    ``u_buf.g_capture[0].g_macro[0].part_q[17]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[28]$_DFF_P_``   ``u_buf.g_capture[0].g_macro[0].part_q[39]$_DFF_P_``
+2      ``scan_in[2]``  ``scan_out[2]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[45]$_DFF_P_``   ``u_bmu_fwd.centroids[89]$_DFF_PN0_``
+3      ``scan_in[3]``  ``scan_out[3]``  618     ``g_bmu_sample[3].sample_q_q[1]$_DFFE_PP_``            ``g_bmu_sample[3].sample_i_q[2]$_DFFE_PP_``
+4      ``scan_in[4]``  ``scan_out[4]``  618     ``u_bmu_fwd.centroids[473]$_DFF_PN0_``                 ``u_buf.alpha_q[59]$_DFF_P_``
+5      ``scan_in[5]``  ``scan_out[5]``  618     ``u_buf.alpha_q[62]$_DFF_P_``                          ``smp_q_q[1]$_DFFE_PP_``
+6      ``scan_in[6]``  ``scan_out[6]``  618     ``u_buf.g_capture[0].g_macro[2].part_q[150]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[146]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  618     ``u_buf.alpha_q[142]$_DFF_P_``                         ``u_llr.forward_sum_q[9]$_DFF_PN0_``
 =====  ==============  ===============  ======  =====================================================  =====================================================
 
 .. end generated: chains
@@ -283,7 +282,7 @@ block's RTL and ports.
 
 The abstract has ``SYMMETRY X Y``, so an instance may be placed in R0, MX,
 MY or R180. Each of these keeps the TopMetal1 straps upright and the pins
-on their tracks, since the die of r12f measures a whole number of 0.48 um
+on their tracks, since the fixed die measures a whole number of 0.48 um
 sites across and of 0.42 um tracks up. MY puts the sample stream on the east
 edge and the LLR stream on the west edge, and MX puts the north ports on
 the south edge. R90 and R270 are not allowed, because the TopMetal1 straps
@@ -291,8 +290,8 @@ would then run parallel to the chip's TopMetal2.
 
 The abstract has no antenna figures, since ``write_abstract_lef`` writes
 none. Each input of the signed-off block has an antenna diode beside its
-first gate, so chip nets into it need no diode for the block's gates. Run
-r12f has only the diodes that the flow's antenna repair placed. Each
+first gate, so chip nets into it need no diode for the block's gates
+(run r18: 34 gates on input port nets, each with a diode within 10 um). Each
 output is driven by a buffer of the block. The chip checks the antenna
 ratio of its own nets at the gates that the block's outputs drive.
 
@@ -307,14 +306,16 @@ must agree within 2 ps, and the latest and earliest clock-to-output of each
 output within 25 ps. The setup and hold figures are single values written
 from the same timing, so only rounding separates them. The clock-to-output
 tables have seven load points, and the load includes the output's own net
-(0.5 pF on the status outputs in r12f), so linear interpolation between
-points 0.29 pF apart errs by up to 22 ps there. The check also compares the
+(0.5 pF on the status outputs in r12f, whose output buffers then stood
+1.3 mm from their pins), so linear interpolation between points 0.29 pF
+apart erred by up to 40 ps there (r16). The flow now places each output
+buffer beside its pin. The check also compares the
 abstract with the database: size, every pin's name, direction, layer and
 shape on its edge, the supply straps, the keep-out hole on Metal1 to
 Metal5 and the TopMetal1 cover.
 
-On r12f every item passed (setup and hold within 0.1 ps, clock-to-output
-within 22 ps). A copy of the views with a setup 0.25 ns late in the slow
+On r18 every item passed (setup and hold within 0.1 ps, clock-to-output
+within 1.0 ps). A copy of the views with a setup 0.25 ns late in the slow
 model and one input pin on Metal4 made the check fail on exactly those two
 items (``tests/cases/check_views_bad/run.sh``). The numeric constraints
 gave the same slack on every port as the sign-off constraints, within

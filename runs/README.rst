@@ -56,6 +56,8 @@ r16    6      routed,      57,124       +0.038    0.000     +0.093    0      not
               extracted
 r16b   6      route step   n/a          -0.182    -0.182    -0.741    0      not run     n/a
               stopped
+r18    6      routed,      57,135       +0.034    0.000     +0.099    0      0           860,711
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -112,6 +114,14 @@ ECO's placement check (DPL-0033). Run r16c repeats it with the placement
 fix (record ``r16_closure.rst``). Run r17, from an empty build folder, was
 stopped in its tree stage after its pin placement differed from r16's.
 
+Run r18 is commit ``e1648cb`` from an empty build folder (pins placed by
+script, output buffers beside their pins, the centroid store's SRAM
+branch round the keep-out); its row is sign-off's reading, which passed
+every check but electrical (two nets). Run r18r repeated its stages up to
+global placement from an empty folder and gave the same database at every
+stage. Run r18e repeats r18's route step with the ECO of ``3a72349``
+(record ``r18_closure.rst``).
+
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
 figures shown. In r04 the cells and the 951,104 um2 of macros fill 52.1% of
@@ -138,5 +148,7 @@ Record                                  Decision
 ``r12e_route_eco.rst``                  timing ECO inside the route step; r13 not adopted
 ``r14_clock_tree.rst``                  SRAM clock branches, clock layers, tree balance
 ``r16_closure.rst``                     closure runs on the fixed outline, r16 to r17
+``r18_closure.rst``                     pins by script, output buffers at their pins, ECO
+                                        buffers on overloaded routed nets; r18, r18r, r18e
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

@@ -7,31 +7,27 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r16](runs/layout_r16.png)
+![Layout of run r18](runs/layout_r18.png)
 
-The picture shows the final database of run r16 on the fixed outline
+The picture shows the final database of run r18 on the fixed outline
 (made by `flow/layout_image.tcl` and `flow/layout_image.py`): SRAM macros
 in grey, the monitor keep-out hatched, the slice-placed state-metric and
 branch-metric registers in red, standard cells in blue without fill, and
-TopMetal1 straps. r16 has not passed sign-off (below).
+TopMetal1 straps.
 
 **Status: not signed off on the fixed outline.** The last SIGNOFF PASS is
-run r12f (commit `73ef0fc`), on r10's derived core of 2337.60 x 1462.86 um,
-with stages joined from four runs. The flow now fixes the outline of
-specification section 9 (core 2365.92 x 1477.98 um, die 2386.08 x 1500.66
-um), pins 14 threads for every stage, clocks each SRAM on a branch of its
-own 0.80 ns ahead of its registers, routes clock nets on Metal4 and Metal5,
-balances the gated branches, and puts an antenna diode beside each input's
-first gate. Run r16 is the first run of that flow from an empty build
-folder (commit `be72b3b`, 2 h 22 min to the hand-off views). Sign-off read
-its database as below (the run was stopped before drc and lvs): slack
-passed 42 of 42 items and clocks 10 of 10, and electrical failed on two
-nets. The route-step ECO has since gained an electrical repair, a second
-diode pass and a placement fix (commits `477695c`, `01b98b9`, `ed1cd93`),
-and no run of those scripts has reached GDS yet (run r16b stopped in the
-ECO's placement check, `runs/r16_closure.rst`). The figures below come
-from r16 unless the table names another run. The RTL is frozen from
-`73ef0fc`.
+run r12f (commit `73ef0fc`), on r10's derived core, with stages joined
+from four runs. Run r18 is commit `e1648cb` from an empty build folder in
+a clean checkout (`make final handoff`, 14 threads, 2 h 46 min): the
+fixed outline of specification section 9, pins placed by script, SRAM
+clock branches 0.80 ns ahead of their registers, clock nets on Metal4 and
+Metal5, an antenna diode beside each input's first gate and the
+route-step ECO. Sign-off of r18 passed every check but one: electrical
+failed on two single-load nets of 0.63 and 0.69 pF that the ECO's repair
+had left (`runs/r18_closure.rst`). The ECO now gives such nets a strong
+buffer at the driver (commit `3a72349`); run r18e repeats r18's route
+step with it. The figures below come from r18 unless the table names
+another run. The RTL is frozen from `73ef0fc`.
 
 ## Targets and measured results
 
@@ -40,24 +36,26 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.038 ns after the route-step ECO (its own extraction); sign-off's slack check passed 42 of 42 items | r16 |
-| Hold, slow and fast | >= 0 | +0.093 ns after the route-step ECO (its own extraction); passed at sign-off | r16 |
-| Slew and load limits | the kit's | 2 nets over: 0.46 pF scan hop (limit 0.30 pF, 3.01 ns slew against 2.51 ns), 0.61 pF (limit 0.60 pF) | r16, signoff |
-| SRAM clock ahead of its registers | at or ahead | lead 0.59 to 0.80 ns on the six bank SRAMs, 0.19 ns on the centroid store (extracted, slow corner) | r16, own routed check |
-| Register clock spread | 0.50 ns of the mean (own) | insertion 2.479 to 3.631 ns (mean 2.893 ns), skew 1.152 ns; 36 pins beyond the band (r12f: 1.482 ns, 54 pins) | r16, own routed check |
+| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.034 ns (func, slow corner), slack 42 of 42 items | r18, signoff |
+| Hold, slow and fast | >= 0 | +0.099 ns (fast corner) | r18, signoff |
+| Slew and load limits | the kit's | 2 nets over: 0.63 pF (limit 0.30 pF, 4.28 ns slew against 2.51 ns) and 0.69 pF (limit 0.60 pF) | r18, signoff |
+| SRAM clock ahead of its registers | at or ahead | lead 0.58 to 0.86 ns on all seven SRAMs (extracted, slow corner) | r18, own routed check |
+| Register clock spread | 0.50 ns of the mean (own) | insertion 2.251 to 3.617 ns (mean 2.732 ns), skew 1.366 ns; 67 pins beyond the band (r16: 1.152 ns, 36 pins) | r18, own routed check |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 57,124 routed (BM_W = 6) | r16, own routed check |
-| Utilization | 52% | 52.0% routed (cells without fill, plus macros, over the core) | r16, own routed check |
-| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r16 |
-| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r16, own routed check |
-| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r16, own routed check |
-| Input antenna diodes | beside each input's first gate | 18 of 34 gates; 16 hold buffers put on sample inputs at global route stood without one | r16, own routed check |
-| Scan | 8 chains, full scan | 8 chains of 618 or 619 | r16 placement |
-| Layers | Metal2-5 signals, no TopMetal2 | as required | r16, own routed check |
-| Global-route overflow | 0 | 0 | r16 |
-| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r16 |
-| DRC, LVS | clean | not run on the fixed outline (r16's sign-off was stopped before them); r12f: DRC 0 markers on the main decks, LVS 11 of 11 | r12f, signoff |
+| Placed cells | about 32,000 | 57,135 routed (BM_W = 6) | r18, own routed check |
+| Utilization | 52% | 51.8% routed (cells without fill, plus macros, over the core) | r18, own routed check |
+| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r18 |
+| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r18, own routed check |
+| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r18, own routed check |
+| Input antenna diodes | beside each input's first gate | 34 of 34 gates | r18, own routed check |
+| Scan | 8 chains, full scan | 8 chains, 5,085 bits shifted through the final netlist | r18, `make scan-shift` |
+| Layers | Metal2-5 signals, no TopMetal2 | as required | r18, own routed check |
+| Global-route overflow | 0 | 0 | r18 |
+| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r18 |
+| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11 | r18, signoff |
+| IR drop, power | 3% | 0.159% worst rail, 96.6 mW | r18, signoff |
+| Hand-off views | models within 2 ps / 25 ps of flat timing | setup and hold within 0.1 ps, clock-to-output within 1.0 ps, LEF items pass | r18, `make check-views` |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -66,33 +64,19 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- A run of the current flow to GDS and a full sign-off of it. Every item
-  in `signoff/pending` comes from r16 and has a fix in the flow that has
-  not yet been run to GDS: the electrical repair and the second diode pass
-  in the route-step ECO, and the placement of resized slice registers.
-- The register clock band (36 pins beyond 0.50 ns of the mean in r16), and
-  the centroid store's SRAM branch, whose straight line crosses the
-  monitor keep-out, so one hop runs round it and its lead fell from
-  0.80 ns at the tree stage to 0.19 ns after routing.
-- Reproduction. The IO placer gave 16 west pins different positions in two
-  runs of the same scripts on 14 threads (r16 and r17, up to 6.7 um apart;
-  every stage before it gave the same database). Until the pins are placed
-  by script at fixed positions, a run from an empty build folder cannot
-  give r16's database bit for bit.
-- The hand-off views in `views/` are built from r12f's database and are
-  refreshed from the release run (`make handoff views-refresh
-  integration-tables`); `doc/integration.rst` carries r12f's figures until
-  then.
-- The views' own check on r16's views (`make check-views`): setup and
-  hold of every input agree with flat timing within 0.1 ps at all three
-  corners, and the LEF's size, pins, supply straps and keep-out opening
-  match the database, but the models' clock-to-output of
-  `status_len_error` and `status_cfg_error` is 26 to 40 ps early against
-  the 25 ps tolerance. These outputs drive about 0.5 pF of their own
-  net inside the block, between the model's load points.
-- DRC with the kit's extra decks (`make drc-extra`, over three hours) has
-  not been run on a database of the fixed outline. On r11 five of the six
-  extra decks found 0 markers; the sixth had not ended after 2 h 55 min.
+- Electrical: two nets of r18 over their load limits (above). The
+  route-step ECO's fix (commit `3a72349`) has not yet reached a full
+  sign-off.
+- The register clock band: 67 pins beyond 0.50 ns of the mean in r18,
+  skew 1.366 ns (r16: 36, 1.152 ns). Listed in `signoff/pending`.
+- The views in `views/`, the integration notes' tables and
+  `runs/signoff.csv` are r18's; they are refreshed from the run that
+  passes sign-off.
+- DRC with the kit's extra decks (`make drc-extra`) has not been run on a
+  GDS of the fixed outline: it was started on r18's GDS and stopped after
+  15 minutes to give the machine to r18e. On r11 five of the six extra
+  decks found 0 markers; the sixth had not ended after 2 h 55 min.
+- Release 1.0 is not made: it needs a run that passes sign-off.
 
 ## Tools
 
