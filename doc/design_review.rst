@@ -211,8 +211,8 @@ the run that shows it.
        clock nets are routed on Metal4 and Metal5. The SRAM branches
        (C3) take the place of the late capture clock on the read path.
      - runs r14, r14u and r16: skew 1.152 ns, 36 pins beyond 0.50 ns of
-       the mean (r12f 1.482 ns, 54); run r18: 1.366 ns, 67 pins; open in
-       ``signoff/pending``
+       the mean (r12f 1.482 ns, 54); runs r18 and r18e: 1.366 and
+       1.369 ns, 67 and 70 pins, all late; open in ``signoff/pending``
    * - C5
      - medium
      - The block's abstract carries no antenna areas, so a chip-level wire
@@ -234,7 +234,8 @@ the run that shows it.
      - run r16: -0.182 / -0.741 ns before the ECO, +0.038 / +0.093 ns after;
        run r18: -0.875 / -0.015 ns before, +0.034 / +0.099 ns after, and
        two routed nets of 0.63 and 0.69 pF left over their load limits,
-       which the ECO now buffers at the driver (``3a72349``, run r18e)
+       which the ECO now buffers at the driver (``3a72349``); run r18e:
+       +0.123 / +0.098 ns after the ECO, SIGNOFF PASS
 
 3. Hand-off view findings
 =========================

@@ -15,11 +15,11 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r18
+The figures below are taken from the hand-off views of run r18e
 (``6_final.odb`` of the base flow). Tables marked as generated are written
 by ``make integration-tables`` from the views of the run named in them,
 and are refreshed with the views of each new run. Figures in the text that
-carry the label r18 are refreshed by hand.
+carry the label r18e are refreshed by hand.
 
 2. Views
 ========
@@ -65,7 +65,7 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r18, generated from its hand-off views (make integration-tables).
+Figures of run r18e, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
@@ -86,7 +86,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r18, generated from its hand-off views (make integration-tables).
+Figures of run r18e, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -123,7 +123,7 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r18, generated from its hand-off views (make integration-tables).
+Figures of run r18e, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
@@ -140,7 +140,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.159% on either rail in run r18, with
+The static drop inside the block was at most 0.160% on either rail in run r18e, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -169,14 +169,14 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r18, generated from its hand-off views (make integration-tables).
+Figures of run r18e, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
 ===============  =============  ===========  =========  ============================
-slow_1p08V_125C  1.595          3.408        2.687      2.553 / 2.822
-typ_1p20V_25C    1.020          2.173        1.677      1.594 / 1.761
-fast_1p32V_m40C  0.708          1.512        1.119      1.063 / 1.175
+slow_1p08V_125C  1.595          3.414        2.689      2.554 / 2.823
+typ_1p20V_25C    1.020          2.178        1.678      1.594 / 1.762
+fast_1p32V_m40C  0.708          1.513        1.120      1.064 / 1.176
 ===============  =============  ===========  =========  ============================
 
 .. end generated: insertion
@@ -187,8 +187,8 @@ much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
 the chip's tree must balance four sinks of about 2.7 ns of insertion at
-the slow corner (r18) against its own registers. Inside the block the
-register clock pins spread over 1.37 ns at the slow corner in r18, and
+the slow corner (r18e) against its own registers. Inside the block the
+register clock pins spread over 1.37 ns at the slow corner in r18e, and
 the registers at the ports lie within the sign-off band around the mean.
 
 7. Port timing
@@ -207,26 +207,26 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r18, generated from its hand-off views (make integration-tables).
+Figures of run r18e, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
 ===================  ===========  ===========  ======================  =====================
-west inputs, func    3.50         8.70         +2.566                  +0.445
-west output, func    3.50         8.70         +4.324                  +0.315
-east input, func     4.35         8.70         +0.478                  +0.606
-east outputs, func   4.35         8.70         +2.836                  +0.330
-north outputs, func  4.35         8.70         +2.927                  +0.252
-every input, shift   10.00        40.00        +23.516                 +0.276
-every output, shift  10.00        40.00        +28.486                 +0.252
+west inputs, func    3.50         8.70         +2.569                  +0.446
+west output, func    3.50         8.70         +4.323                  +0.315
+east input, func     4.35         8.70         +0.488                  +0.607
+east outputs, func   4.35         8.70         +2.836                  +0.329
+north outputs, func  4.35         8.70         +2.920                  +0.251
+every input, shift   10.00        40.00        +23.565                 +0.277
+every output, shift  10.00        40.00        +28.486                 +0.251
 ===================  ===========  ===========  ======================  =====================
 
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates, and
-its worst figures in run r18 were +0.034 ns setup and +0.099 ns hold
+its worst figures in run r18e were +0.123 ns setup and +0.098 ns hold
 over all corners and modes. The models give every output's
-clock-to-output within 1.0 ps of flat timing in r18 (section 11).
+clock-to-output within 1.0 ps of flat timing in r18e (section 11).
 
 8. Reset
 ========
@@ -247,7 +247,7 @@ order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r18, generated from its hand-off views (make integration-tables).
+Figures of run r18e, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register
@@ -291,7 +291,7 @@ would then run parallel to the chip's TopMetal2.
 The abstract has no antenna figures, since ``write_abstract_lef`` writes
 none. Each input of the signed-off block has an antenna diode beside its
 first gate, so chip nets into it need no diode for the block's gates
-(run r18: 34 gates on input port nets, each with a diode within 10 um). Each
+(run r18e: 34 gates on input port nets, each with a diode within 10 um). Each
 output is driven by a buffer of the block. The chip checks the antenna
 ratio of its own nets at the gates that the block's outputs drive.
 
@@ -314,7 +314,7 @@ abstract with the database: size, every pin's name, direction, layer and
 shape on its edge, the supply straps, the keep-out hole on Metal1 to
 Metal5 and the TopMetal1 cover.
 
-On r18 every item passed (setup and hold within 0.1 ps, clock-to-output
+On r18e every item passed (setup and hold within 0.1 ps, clock-to-output
 within 1.0 ps). A copy of the views with a setup 0.25 ns late in the slow
 model and one input pin on Metal4 made the check fail on exactly those two
 items (``tests/cases/check_views_bad/run.sh``). The numeric constraints

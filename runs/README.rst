@@ -58,6 +58,8 @@ r16b   6      route step   n/a          -0.182    -0.182    -0.741    0      not
               stopped
 r18    6      routed,      57,135       +0.034    0.000     +0.099    0      0           860,711
               extracted
+r18e   6      routed,      57,129       +0.123    0.000     +0.098    0      0           860,604
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -120,7 +122,8 @@ branch round the keep-out); its row is sign-off's reading, which passed
 every check but electrical (two nets). Run r18r repeated its stages up to
 global placement from an empty folder and gave the same database at every
 stage. Run r18e repeats r18's route step with the ECO of ``3a72349``
-(record ``r18_closure.rst``).
+and passed sign-off (SIGNOFF PASS, 31 checks; record ``r18_closure.rst``);
+it is the run that the README reports.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the

@@ -26,7 +26,8 @@ changes of ``e1648cb``:
 Sign-off of r18 passed every check but electrical, which failed on two
 nets that the ECO's repair had left (section 3). Run r18e repeats r18's
 route step and the stages after it on r18's global route with the ECO of
-commit ``3a72349``, which gives such nets a strong buffer (section 6).
+commit ``3a72349``, which gives such nets a strong buffer (section 6),
+and passed sign-off (section 7).
 
 1. Run r18
 ==========
@@ -225,11 +226,19 @@ Against r16: the input diodes now pass (the ECO's second diode pass placed
 (0.191 ns in r16), since its branch goes round the keep-out. The clock
 band is wider: skew 1.366 ns (r16 1.152 ns) and 67 register clock pins
 beyond 0.50 ns of the mean (r16 36). The earliest and latest pins are
-both forward centroid registers. The tree scripts were not changed
-between the two runs, so the wider spread most likely follows the
-placement that the fixed pins and moved output buffers gave; its paths
-were not traced further in this run. It stays open in
-``signoff/pending`` with this figure.
+both forward centroid registers. All 67 pins beyond the band are late
+(3.24 to 3.62 ns against the mean of 2.73 ns): 55 centroid registers of
+both branch-metric units in word groups (``centroids[146..191]``,
+``[336..359]``, ``[522..541]``), in groups of one to five registers
+behind the leaf buffers that ``clock_leaves.tcl`` adds (``clkleaf_*``),
+9 ``u_buf.alpha_q`` registers behind four more such leaves, and 3 sample
+registers of ``g_bmu_sample[0]`` behind one of the builder's leaves
+(listed by a script in a session of its own on r18's database and SPEF,
+slow corner). As in finding C4, most of them lie behind leaf stages
+that are added after the builder's balancing, which does not see their
+delay. The tree scripts were not changed
+between r16 and r18, so the wider spread follows the new placement. It
+stays open in ``signoff/pending`` with this figure.
 
 4. Reproduction from an empty build folder (r18r)
 =================================================
@@ -267,5 +276,203 @@ The extra decks have not been run on a GDS of the fixed outline.
 ===========
 
 Run r18e copied r18's build folder up to its global route and ran the
-route step and the stages after it with commit ``3a72349`` (started
-10:22 UTC). Its figures are added here when it ends.
+route step and the stages after it with commit ``3a72349`` (10:22 to
+11:49 UTC with the views: route step 78.8 min, final report 3.7 min, views
+about 15 min). The scripts that the stages up to global route read are
+the same at ``3a72349`` as at ``e1648cb``; only ``flow/drt_eco.tcl``
+differs. The detailed router repeated r18's counts in every pass up to
+the ECO. The ECO then read the same extraction as r18 and put the new
+step after ``repair_design``:
+
+.. code-block:: text
+
+   ECO timing before
+   worst slack max -0.875
+   worst slack min -0.015
+   [INFO RSZ-0038] Inserted 21 buffers in 16 nets.
+   [INFO FLW-0979] ECO: 2 nets over a slew or load limit after repair given a buffer beside the driver
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 212 hold buffers.
+   [INFO FLW-0976] 25 antenna diodes added beside the gates of the input ports
+   [INFO FLW-0970] ECO: 260 cells added, 354 changed or moved; 2177 nets touched, 1870 wires removed
+   ECO timing after
+   worst slack max 0.123
+   worst slack min 0.098
+   tns max 0.000
+
+The slew and load list after the ECO was empty. The setup miss of
+-0.875 ns had run through ``_156072_``'s overloaded net, so the strong
+buffer mended it, and setup repair resized one cell (16 in r18). The
+ECO's route took 4,791, 530, 426, 16 and 0 violations, then two antenna
+rounds (9 antenna violations, routed 129 to 0; then 1, routed 41 to 0).
+In the tables below, the stages before the route step are r18's, whose
+logs r18e's build folder copied.
+
+7. Sign-off of r18e
+===================
+
+``signoff run signoff/mummichog_eq.toml --record -j 8`` on r18e's
+database, with the views refreshed from it (``make views-refresh
+integration-tables HANDOFF_LABEL=r18e``) and ``signoff/pending`` holding
+only the project's own clock-band row (27 min 0 s):
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 1 s
+   PASS  electrical   19 of 19 items passed, 219 s
+   PASS  slack        42 of 42 items passed, 224 s
+   PASS  clocks       10 of 10 items passed, 342 s
+   PASS  routing      6 of 6 items passed, 752 s
+   PASS  ir           2 of 2 items passed, 784 s
+   PASS  drc          3 of 3 items passed, 1368 s
+   PASS  lvs          11 of 11 items passed, 1391 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 217 s
+   SIGNOFF PASS mummichog_eq: 31 passed; not applicable: frozen, levels, record
+
+Every other check passed as well (lock, design, bench, size, structure,
+crossings, coverage, antenna, placement, equiv, parasitics, corners, grid,
+constrained, exceptions, sdc, macros, gatesim, power, mutants, rtl).
+``record`` is not applicable in a run with ``--record``, which wrote the
+figures to ``runs/signoff.csv``. The kit's extra rule decks were not part
+of this run (``decks.extra_rules`` is off in the main configuration).
+
+Wall time of each stage, from the flow's logs (minutes):
+
+======================  =======
+Stage                   Minutes
+======================  =======
+1_1_yosys_canonicalize  0.0
+1_2_yosys               2.0
+1_synth                 0.1
+2_1_floorplan           0.3
+2_2_floorplan_macro     0.1
+2_3_floorplan_tapcell   0.0
+2_4_floorplan_pdn       0.2
+3_1_place_gp_skip_io    1.0
+3_2_place_iop           0.0
+3_3_place_gp            3.2
+3_4_place_resized       8.9
+3_5_place_dp            3.1
+4_1_cts                 14.4
+5_1_grt                 39.7
+5_2_route               78.8
+5_3_fillcell            0.1
+6_1_fill                0.0
+6_1_merge               0.2
+6_report                3.7
+total                   155.8
+======================  =======
+
+Worst path of each mode, corner and check, from sign-off's reports (ns):
+
+=====  ===============  =====  =====================================================  ======================================  =======
+Mode   Corner           Check  Start                                                  End                                     Slack
+=====  ===============  =====  =====================================================  ======================================  =======
+func   slow_1p08V_125C  setup  ``u_buf.g_capture[0].g_macro[2].part_q[150]$_DFF_P_``  ``u_bmu_bwd.bm_q[9]$_DFF_PN0_``         +0.123
+func   slow_1p08V_125C  hold   ``u_cfg.wr_data[7]$_DFFE_PP_``                         ``u_cstore.u_sram.u_macro``             +0.203
+func   typ_1p20V_25C    setup  ``m_axis_tready``                                      ``u_ofifo.read_ptr_q[4]$_DFF_PN0_``     +1.907
+func   typ_1p20V_25C    hold   ``u_cfg.wr_data[7]$_DFFE_PP_``                         ``u_cstore.u_sram.u_macro``             +0.147
+func   fast_1p32V_m40C  setup  ``m_axis_tready``                                      ``u_ofifo.read_ptr_q[4]$_DFF_PN0_``     +2.702
+func   fast_1p32V_m40C  hold   ``u_bmu_bwd.centroids[264]$_DFF_PN0_``                 ``u_bmu_fwd.centroids[604]$_DFF_PN0_``  +0.098
+shift  slow_1p08V_125C  setup  ``rst_n``                                              ``u_bmu_bwd.centroids[6]$_DFF_PN0_``    +24.654
+shift  slow_1p08V_125C  hold   ``u_cfg.wr_data[7]$_DFFE_PP_``                         ``u_cstore.u_sram.u_macro``             +0.204
+shift  typ_1p20V_25C    setup  ``rst_n``                                              ``u_bmu_bwd.centroids[6]$_DFF_PN0_``    +26.657
+shift  typ_1p20V_25C    hold   ``u_cfg.wr_data[7]$_DFFE_PP_``                         ``u_cstore.u_sram.u_macro``             +0.147
+shift  fast_1p32V_m40C  setup  ``rst_n``                                              ``u_bmu_bwd.centroids[6]$_DFF_PN0_``    +27.796
+shift  fast_1p32V_m40C  hold   ``u_bmu_bwd.centroids[264]$_DFF_PN0_``                 ``u_bmu_fwd.centroids[604]$_DFF_PN0_``  +0.098
+=====  ===============  =====  =====================================================  ======================================  =======
+
+Cells and sign-off figures:
+
+==============================  ===========
+Quantity                        Value
+==============================  ===========
+cells, fill and taps left out   57136
+delay cells (sg13g2_dlygate*)   683
+hold buffers (named hold*)      684
+clock-tree buffers              2454
+antenna diodes                  317
+SRAM macros                     7
+routed cells (sign-off)         57129
+cell area, um2 (sign-off)       860604.394
+utilization, % (sign-off)       51.811
+die area, um2                   3580694.813
+static IR drop, % (worst rail)  0.160
+power, mW                       96.580
+DRC markers                     0
+router violations               0
+clock skew, ns (sign-off)       1.396
+clock latency, ns (sign-off)    2.689
+==============================  ===========
+
+Sign-off verdict: PASS
+
+
+8. The project's own checks on r18e
+===================================
+
+.. code-block:: text
+
+   PASS  utilization      51.8% (57129 cells 860604 um2, macros 951104 um2, core 3496782 um2, 373071 fill cells left out; target 52 +/- 2)
+   PASS  slices           1056 registers, worst offset 0.00 um in x and 0.00 um in y (limits 5.0 um, 2 rows)
+   PASS  keepout          square 494.7 um at (719.9, 528.6): 0 cells, 0 Metal1-Metal5 shapes inside
+   PASS  layers           57003 routed nets; signal wire Metal5 1104356 um, Metal3 1640269 um, Metal2 884707 um, Metal4 978729 um
+   PASS  topmetal2        0 TopMetal2 shapes, 0 pairs closer than 5 um over 50 um (the block draws none)
+   PASS  diodes           34 gates on input port nets, 0 without a diode within 10 um
+   FAIL  clock            4949 register clock pins, extracted: insertion mean 2.734 ns, 2.254 (u_bmu_fwd.centroids[754]$_DFF_PN0_/CLK) to 3.622 ns (u_bmu_fwd.centroids[522]$_DFF_PN0_/CLK), skew 1.369 ns, 70 beyond 0.50 ns of the mean
+   PASS  sram_clock       7 SRAM clock pins, lead over their registers' mean (ns): u_bank_a0 0.622, u_bank_a1 0.580, u_bank_a2 0.757, u_bank_b0 0.832, u_bank_b1 0.629, u_bank_b2 0.822, u_sram 0.864
+   SCAN PASS: 8 chains, 5085 bits compared
+   RESET PASS: control outputs known for 200 cycles after reset
+   PASS  slow_1p08V_125C setup         31 ports, worst +0.1 ps at s_axis_tdata[7] (layout -1.093, model -1.093 ns), tolerance 2 ps
+   PASS  slow_1p08V_125C hold          31 ports, worst -0.1 ps at m_axis_tready (layout 0.740, model 0.739 ns), tolerance 2 ps
+   PASS  slow_1p08V_125C output late   35 ports, worst -1.0 ps at m_axis_tdata[7] (layout 3.800, model 3.799 ns), tolerance 25 ps
+   PASS  slow_1p08V_125C output early  35 ports, worst -0.8 ps at m_axis_tdata[7] (layout 3.689, model 3.688 ns), tolerance 25 ps
+   PASS  typ_1p20V_25C setup           31 ports, worst +0.1 ps at scan_in[4] (layout -0.797, model -0.796 ns), tolerance 2 ps
+   PASS  typ_1p20V_25C hold            31 ports, worst +0.1 ps at scan_in[4] (layout 0.873, model 0.873 ns), tolerance 2 ps
+   PASS  typ_1p20V_25C output late     35 ports, worst -0.9 ps at m_axis_tdata[7] (layout 2.370, model 2.369 ns), tolerance 25 ps
+   PASS  typ_1p20V_25C output early    35 ports, worst -0.7 ps at m_axis_tdata[7] (layout 2.291, model 2.290 ns), tolerance 25 ps
+   PASS  fast_1p32V_m40C setup         31 ports, worst +0.1 ps at s_axis_tdata[15] (layout -0.497, model -0.497 ns), tolerance 2 ps
+   PASS  fast_1p32V_m40C hold          31 ports, worst +0.1 ps at s_axis_tdata[12] (layout 0.554, model 0.554 ns), tolerance 2 ps
+   PASS  fast_1p32V_m40C output late   35 ports, worst -0.9 ps at m_axis_tdata[7] (layout 1.579, model 1.578 ns), tolerance 25 ps
+   PASS  fast_1p32V_m40C output early  35 ports, worst -0.8 ps at m_axis_tuser[4] (layout 1.627, model 1.626 ns), tolerance 25 ps
+   PASS  lef_read                      build/flow/handoff/views/mummichog_eq.lef: macro mummichog_eq, class BLOCK
+   PASS  lef_size                      LEF 2386.080 x 1500.660 um, die 2386.080 x 1500.660 um
+   PASS  lef_pins                      67 signal pins (24 east on Metal3; 23 north on Metal2; 20 west on Metal3)
+   PASS  lef_supply                    32 VDD and 32 VSS straps on TopMetal1
+   PASS  lef_keepout                   open on Metal1-Metal5 at (472.320, 279.720)-(967.680, 778.680) um, 14 TopMetal1 straps across it
+   PASS  lef_topmetal1                 193 obstruction boxes between 64 straps; 0.0 um2 open, 0.0 um2 over straps
+   PASS  lef_layers                    obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+   CHECK PASSED
+
+Every own check passed but the clock band, which moved by 3 ps and 3
+pins from r18. ``make check-views`` passed on r18e's views as on r18's.
+
+9. Release bars (``signoff run --release``)
+============================================
+
+``signoff run signoff/mummichog_eq.toml --release -j 6`` on r18e, after
+the recorded run, in a folder of its own:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1356 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS mummichog_eq: 32 passed; not applicable: frozen, levels
+
+Its figures equal the recorded run's, so ``record`` passed all 18 items.
+The project does not call this run release 1.0, for the reasons below.
+
+10. What is left
+================
+
+* Run r18e joins r18's stages through global route (commit ``e1648cb``)
+  with a route step of commit ``3a72349``. The scripts that the earlier
+  stages read did not change between the two commits and r18r showed
+  those stages repeating bit for bit up to global placement, but no run
+  of ``3a72349`` or later has gone from an empty build folder to GDS.
+* The register clock band: 70 pins beyond 0.50 ns of the mean, all late,
+  skew 1.369 ns (section 3 on r18 traces the 67 pins of r18).
+* The kit's extra DRC decks on the GDS of the signed-off run, and
+  ``signoff run --release``; release 1.0 is not made.

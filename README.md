@@ -7,27 +7,32 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r18](runs/layout_r18.png)
+![Layout of run r18e](runs/layout_r18e.png)
 
-The picture shows the final database of run r18 on the fixed outline
+The picture shows the final database of run r18e on the fixed outline
 (made by `flow/layout_image.tcl` and `flow/layout_image.py`): SRAM macros
 in grey, the monitor keep-out hatched, the slice-placed state-metric and
 branch-metric registers in red, standard cells in blue without fill, and
 TopMetal1 straps.
 
-**Status: not signed off on the fixed outline.** The last SIGNOFF PASS is
-run r12f (commit `73ef0fc`), on r10's derived core, with stages joined
-from four runs. Run r18 is commit `e1648cb` from an empty build folder in
-a clean checkout (`make final handoff`, 14 threads, 2 h 46 min): the
-fixed outline of specification section 9, pins placed by script, SRAM
-clock branches 0.80 ns ahead of their registers, clock nets on Metal4 and
-Metal5, an antenna diode beside each input's first gate and the
-route-step ECO. Sign-off of r18 passed every check but one: electrical
-failed on two single-load nets of 0.63 and 0.69 pF that the ECO's repair
-had left (`runs/r18_closure.rst`). The ECO now gives such nets a strong
-buffer at the driver (commit `3a72349`); run r18e repeats r18's route
-step with it. The figures below come from r18 unless the table names
-another run. The RTL is frozen from `73ef0fc`.
+**Status: SIGNOFF PASS on the fixed outline (run r18e), one own target
+open, release 1.0 not made.** Run r18 is commit `e1648cb` from an empty
+build folder in a clean checkout (`make final handoff`, 14 threads,
+2 h 46 min): the fixed outline of specification section 9, pins placed
+by script, SRAM clock branches 0.80 ns ahead of their registers, clock
+nets on Metal4 and Metal5, an antenna diode beside each input's first
+gate and the route-step ECO. Its sign-off failed only electrical, on two
+routed nets that the ECO's repair had left. Run r18e repeats r18's route
+step and the stages after it, on r18's global route, with the ECO of
+commit `3a72349`, which buffers such nets at their drivers; the scripts
+that the earlier stages read are the same in both commits. `signoff run`
+on r18e ends **SIGNOFF PASS** (31 checks passed, DRC on the kit's main
+decks and LVS included), and it passed again with `--release`. Open: the
+project's own clock-band target (70 register clock pins beyond 0.50 ns
+of the mean), the kit's extra DRC decks, and a run of the current commit
+from an empty build folder to GDS (`runs/r18_closure.rst`). The figures
+below come from r18e unless the table names another run. The RTL is
+frozen from `73ef0fc`.
 
 ## Targets and measured results
 
@@ -36,26 +41,26 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.034 ns (func, slow corner), slack 42 of 42 items | r18, signoff |
-| Hold, slow and fast | >= 0 | +0.099 ns (fast corner) | r18, signoff |
-| Slew and load limits | the kit's | 2 nets over: 0.63 pF (limit 0.30 pF, 4.28 ns slew against 2.51 ns) and 0.69 pF (limit 0.60 pF) | r18, signoff |
-| SRAM clock ahead of its registers | at or ahead | lead 0.58 to 0.86 ns on all seven SRAMs (extracted, slow corner) | r18, own routed check |
-| Register clock spread | 0.50 ns of the mean (own) | insertion 2.251 to 3.617 ns (mean 2.732 ns), skew 1.366 ns; 67 pins beyond the band (r16: 1.152 ns, 36 pins) | r18, own routed check |
+| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.123 ns (func, slow corner), slack 42 of 42 items | r18e, signoff |
+| Hold, slow and fast | >= 0 | +0.098 ns (fast corner) | r18e, signoff |
+| Slew and load limits | the kit's | 19 of 19 items pass | r18e, signoff |
+| SRAM clock ahead of its registers | at or ahead | lead 0.58 to 0.86 ns on all seven SRAMs (extracted, slow corner) | r18e, own routed check |
+| Register clock spread | 0.50 ns of the mean (own) | insertion 2.254 to 3.622 ns (mean 2.734 ns), skew 1.369 ns; 70 pins beyond the band, all late (r16: 1.152 ns, 36 pins) | r18e, own routed check |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 57,135 routed (BM_W = 6) | r18, own routed check |
-| Utilization | 52% | 51.8% routed (cells without fill, plus macros, over the core) | r18, own routed check |
-| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r18 |
-| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r18, own routed check |
-| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r18, own routed check |
-| Input antenna diodes | beside each input's first gate | 34 of 34 gates | r18, own routed check |
-| Scan | 8 chains, full scan | 8 chains, 5,085 bits shifted through the final netlist | r18, `make scan-shift` |
-| Layers | Metal2-5 signals, no TopMetal2 | as required | r18, own routed check |
-| Global-route overflow | 0 | 0 | r18 |
-| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r18 |
-| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11 | r18, signoff |
-| IR drop, power | 3% | 0.159% worst rail, 96.6 mW | r18, signoff |
-| Hand-off views | models within 2 ps / 25 ps of flat timing | setup and hold within 0.1 ps, clock-to-output within 1.0 ps, LEF items pass | r18, `make check-views` |
+| Placed cells | about 32,000 | 57,129 routed (BM_W = 6) | r18e, own routed check |
+| Utilization | 52% | 51.8% routed (cells without fill, plus macros, over the core) | r18e, own routed check |
+| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r18e |
+| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r18e, own routed check |
+| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r18e, own routed check |
+| Input antenna diodes | beside each input's first gate | 34 of 34 gates | r18e, own routed check |
+| Scan | 8 chains, full scan | 8 chains, 5,085 bits shifted through the final netlist | r18e, `make scan-shift` |
+| Layers | Metal2-5 signals, no TopMetal2 | as required | r18e, own routed check |
+| Global-route overflow | 0 | 0 | r18 (r18e's global route) |
+| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r18e |
+| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11; extra decks not run | r18e, signoff |
+| IR drop, power | 3% | 0.160% worst rail, 96.6 mW | r18e, signoff |
+| Hand-off views | models within 2 ps / 25 ps of flat timing | setup and hold within 0.1 ps, clock-to-output within 1.0 ps, LEF items pass | r18e, `make check-views` |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -64,19 +69,21 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Electrical: two nets of r18 over their load limits (above). The
-  route-step ECO's fix (commit `3a72349`) has not yet reached a full
-  sign-off.
-- The register clock band: 67 pins beyond 0.50 ns of the mean in r18,
-  skew 1.366 ns (r16: 36, 1.152 ns). Listed in `signoff/pending`.
-- The views in `views/`, the integration notes' tables and
-  `runs/signoff.csv` are r18's; they are refreshed from the run that
-  passes sign-off.
+- The register clock band (own target): 70 pins of r18e beyond 0.50 ns
+  of the mean, all late, skew 1.369 ns (r16: 36 pins, 1.152 ns). They are
+  word groups of centroid registers and `u_buf.alpha_q` registers behind
+  leaf buffers that are added after the tree builder's balancing. Listed
+  in `signoff/pending`.
+- Reproduction: r18e joins r18's stages through global route (commit
+  `e1648cb`) with a route step of commit `3a72349`. Run r18r repeated
+  r18's stages up to global placement bit for bit, but no run of the
+  current commit has gone from an empty build folder to GDS.
 - DRC with the kit's extra decks (`make drc-extra`) has not been run on a
   GDS of the fixed outline: it was started on r18's GDS and stopped after
   15 minutes to give the machine to r18e. On r11 five of the six extra
   decks found 0 markers; the sixth had not ended after 2 h 55 min.
-- Release 1.0 is not made: it needs a run that passes sign-off.
+- Release 1.0 is not made. `signoff run --release` on r18e passed, but
+  the open items above stand.
 
 ## Tools
 
