@@ -269,8 +269,28 @@ every pass from the same global route.
 
 ``make drc-extra`` was started on r18's GDS beside its sign-off (10:05 UTC)
 and stopped after 15 minutes, before any deck had ended, to give the
-machine to r18e's route step; r18's GDS is not the one to be released.
-The extra decks have not been run on a GDS of the fixed outline.
+machine to r18e's route step.
+
+On r18e's GDS (the signed-off one) the extra decks were started at
+12:23 UTC (``signoff run signoff/mummichog_eq_extra.toml --only drc -j 6``,
+decks from 12:30:51) and were still running when the work was handed in
+at about 13:00, when the stop ended them. What the decks' own logs showed
+then (the tool's names for them):
+
+========  ====================================  =====================
+Deck      State at 12:58 UTC                    Markers
+========  ====================================  =====================
+extra1    ended in 970.8 s (rule LU.a)          0
+extra2    ended in 1,028.6 s (rule LU.d)        0
+extra0    running, 27 min given                 not known
+extra4    running, 27 min given                 not known
+extra5    started after extra1 ended            not known
+extra3    not started                           not known
+========  ====================================  =====================
+
+The run's main decks (front, back, wells), which sign-off had already
+passed on the same GDS, were repeated in it; wells ended in 453 s. No
+verdict of the run exists, so the extra decks stay open.
 
 6. Run r18e
 ===========
@@ -474,5 +494,7 @@ The project does not call this run release 1.0, for the reasons below.
   of ``3a72349`` or later has gone from an empty build folder to GDS.
 * The register clock band: 70 pins beyond 0.50 ns of the mean, all late,
   skew 1.369 ns (section 3 on r18 traces the 67 pins of r18).
-* The kit's extra DRC decks on the GDS of the signed-off run, and
-  ``signoff run --release``; release 1.0 is not made.
+* The kit's extra DRC decks on r18e's GDS: two of six ended with 0
+  markers, four had not ended when the work was handed in (section 5).
+  Release 1.0 is not made, although ``signoff run --release`` passed
+  (section 9).

@@ -78,10 +78,11 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   `e1648cb`) with a route step of commit `3a72349`. Run r18r repeated
   r18's stages up to global placement bit for bit, but no run of the
   current commit has gone from an empty build folder to GDS.
-- DRC with the kit's extra decks (`make drc-extra`) has not been run on a
-  GDS of the fixed outline: it was started on r18's GDS and stopped after
-  15 minutes to give the machine to r18e. On r11 five of the six extra
-  decks found 0 markers; the sixth had not ended after 2 h 55 min.
+- DRC with the kit's extra decks on r18e's GDS: two of the six decks
+  ended with 0 markers (16 and 17 minutes); the other four had not ended
+  after about 30 minutes, when the work was handed in, and have no
+  verdict (`runs/r18_closure.rst`, section 5). On r11 five of the six
+  found 0 markers and the sixth had not ended after 2 h 55 min.
 - Release 1.0 is not made. `signoff run --release` on r18e passed, but
   the open items above stand.
 
