@@ -120,6 +120,10 @@ export EQ_SRAM_CLOCK_LEAD ?= 0.80
 # (cts_repair.tcl, clock_trim.tcl, from r14u)
 export EQ_LEAF_UNIFORM ?= 1
 export EQ_CLOCK_TRIM   ?= 1
+# Far branches of the tree that arrive over EQ_CLOCK_LIFT ns after the
+# register mean move one level up, within their clock gate
+# (cts_repair.tcl, clock_lift.tcl, from r20)
+export EQ_CLOCK_LIFT   ?= 0.20
 
 # Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC
 # so that the port budgets follow the built tree. The tree builder puts

@@ -40,6 +40,18 @@ if {$::env(EQ_CLOCK_TRIM) eq "1"} {
   source flow/clock_trim.tcl
 }
 
+# ---------------------------------------------------------------- far branches up the tree
+# Branches whose registers arrive over EQ_CLOCK_LIFT ns after the mean
+# take their clock from a node one level up, within their clock gate. On
+# r18's tree (slow corner, placement parasitics) 0.30 took the latest
+# register from 0.68 to 0.29 ns after the mean (77 branches moved);
+# routed, r18e's far branches read about 0.2 ns later than this estimate,
+# hence 0.20. An empty value leaves the step out.
+if {$::env(EQ_CLOCK_LIFT) ne ""} {
+  set ::eq_lift_late $::env(EQ_CLOCK_LIFT)
+  source flow/clock_lift.tcl
+}
+
 # ---------------------------------------------------------------- SRAM clock branches
 set ::eq_sram_clock_lead $::env(EQ_SRAM_CLOCK_LEAD)
 source flow/sram_clock.tcl
