@@ -11,11 +11,13 @@
 # after the register mean (70 register clock pins beyond the 0.50 ns band).
 # Every node below a clock gate carries the same gated clock, so such a
 # branch may take its clock from any node above its driver. This script
-# moves the input of a far branch (repeater, leaf buffer or leaf of the
-# builder) whose registers arrive over $::eq_lift_late ns after the mean
-# one level up, to the input net of the buffer that drives it, so long as
+# moves the input of a branch (a buffer of the tree with everything below
+# it: the builder's buffers, repeaters and leaf buffers) whose registers
+# arrive over $::eq_lift_late ns after the mean one level up, to the input
+# net of the buffer that drives it, so long as
 # the earliest of them stays within $::eq_lift_early ns of the mean (slow
-# corner, placement parasitics). Branches that share no register move in
+# corner, placement parasitics) and the net above takes no more than
+# $::eq_lift_fanout loads. Branches that share no register move in
 # the same round; the rounds go on until no branch qualifies. A buffer
 # left without loads is removed. No branch moves above a clock gate, so
 # each register keeps its gate.
@@ -23,6 +25,7 @@
 if {![info exists ::eq_lift_late]}   { set ::eq_lift_late 0.30 }
 if {![info exists ::eq_lift_early]}  { set ::eq_lift_early 0.30 }
 if {![info exists ::eq_lift_rounds]} { set ::eq_lift_rounds 200 }
+if {![info exists ::eq_lift_fanout]} { set ::eq_lift_fanout 8 }
 
 namespace eval ::eq_lift {
   # clock pins of the registers below a net, through buffers and gates
@@ -84,7 +87,7 @@ for {set round 0} {$round < $::eq_lift_rounds} {incr round} {
   set mean [expr {$sum / [dict size $arrival]}]
   set candidates {}
   foreach inst [$eq_block getInsts] {
-    if {![regexp {^(clktrunk_|clkleaf_|clkbuf_leaf_)} [$inst getName]]} {
+    if {![regexp {^(clktrunk_|clkleaf_|clkbuf_|delaybuf_)} [$inst getName]]} {
       continue
     }
     set in_net [[$inst findITerm A] getNet]
@@ -107,6 +110,10 @@ for {set round 0} {$round < $::eq_lift_rounds} {incr round} {
     if {[::eq_lift::driver $up_net] eq "" && [llength [$up_net getBTerms]] == 0} {
       continue
     }
+    # a net that already drives $::eq_lift_fanout loads takes no more
+    if {[llength [$up_net getITerms]] - 1 >= $::eq_lift_fanout} {
+      continue
+    }
     set pins [::eq_lift::registers [[$inst findITerm X] getNet]]
     set early 1e9
     set late -1e9
@@ -124,16 +131,18 @@ for {set round 0} {$round < $::eq_lift_rounds} {incr round} {
     # what the move gains: the parent's stage
     set gain [expr {[::eq_lift::arrival $parent X] - [::eq_lift::arrival $parent A]}]
     if {$early - $gain > $mean - $::eq_lift_early} {
-      lappend candidates [list $late $inst $parent $up_net $gain $pins]
+      lappend candidates [list $late $inst $parent $up_net $gain $pins [llength $pins]]
     }
   }
   if {![llength $candidates]} {
     break
   }
-  # latest first; a branch whose registers overlap one already moved in
-  # this round waits for the next
+  # latest first, and of branches with the same latest register the one
+  # with the fewest registers; a branch whose registers overlap one already
+  # moved in this round waits for the next
   set taken {}
   set moved 0
+  set candidates [lsort -integer -increasing -index 6 $candidates]
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate late inst parent up_net gain pins
     set overlap 0

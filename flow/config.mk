@@ -122,7 +122,7 @@ export EQ_LEAF_UNIFORM ?= 1
 export EQ_CLOCK_TRIM   ?= 1
 # Far branches of the tree that arrive over EQ_CLOCK_LIFT ns after the
 # register mean move one level up, within their clock gate
-# (cts_repair.tcl, clock_lift.tcl, from r20)
+# (cts_repair.tcl, clock_lift.tcl, from r21)
 export EQ_CLOCK_LIFT   ?= 0.20
 
 # Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC

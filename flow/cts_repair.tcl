@@ -36,16 +36,27 @@ set ::eq_leaf_uniform [expr {$::env(EQ_LEAF_UNIFORM) eq "1"}]
 source flow/clock_leaves.tcl
 
 # ---------------------------------------------------------------- late end of the tree
+# The leaf buffers and repeaters are legalized first, so that the steps
+# below judge arrivals from where they will stay: in trial r20t-1
+# repeaters set half way across the keep-out moved to its edge afterwards
+# and their branches arrived 0.24 ns later than the lift step had judged.
+detailed_placement
 if {$::env(EQ_CLOCK_TRIM) eq "1"} {
   source flow/clock_trim.tcl
 }
 
 # ---------------------------------------------------------------- far branches up the tree
 # Branches whose registers arrive over EQ_CLOCK_LIFT ns after the mean
-# take their clock from a node one level up, within their clock gate. On
-# r18's tree (slow corner, placement parasitics) 0.30 took the latest
-# register from 0.68 to 0.29 ns after the mean (77 branches moved);
-# routed, r18e's far branches read about 0.2 ns later than this estimate,
+# take their clock from a node one level up, within their clock gate, and
+# no net takes more than 8 loads that way. Trials on r18's placement (slow
+# corner, placement parasitics, at the end of this stage): without the
+# step the latest register came 0.68 ns after the mean (13 pins beyond
+# 0.50 ns; routed, r18e had 70); with repeaters and leaf buffers only as
+# branches and no legalization before it, 0.42 ns (trial r20t-1); with
+# every tree buffer as a branch and no load cap, lifted branches loaded
+# the upper nets and pulled their neighbours late, round after round
+# (r20t-2, stopped); as here, 0.20 ns, 278 branches in 20 rounds (r20t-3).
+# Routed, r18e's far branches read about 0.2 ns later than this estimate,
 # hence 0.20. An empty value leaves the step out.
 if {$::env(EQ_CLOCK_LIFT) ne ""} {
   set ::eq_lift_late $::env(EQ_CLOCK_LIFT)
