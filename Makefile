@@ -151,9 +151,10 @@ drc-extra:
 ci: function ci-place
 
 # ---------------------------------------------------------------- sign-off
-# The layout is rebuilt as far as it is out of date. Every check runs,
-# and the target fails if any of them fails.
-signoff: final
+# The layout is rebuilt as far as it is out of date, then the hand-off
+# views, which sign-off compares with the committed ones. Every check
+# runs, and the target fails if any of them fails.
+signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \

@@ -17,7 +17,8 @@ for file in "$results/6_final.gds" "$results/slice_sites.tsv" "$results/scan_cha
 done
 
 # ---------------------------------------------------------------- layout and slices
-cp "$results/6_final.gds" "$handoff/mummichog_eq.gds"
+# with its dates zeroed, so that its digest follows the layout alone
+python3 flow/handoff/gds_dates.py "$results/6_final.gds" "$handoff/mummichog_eq.gds"
 cp flow/slice_place.tcl "$handoff/slice_place.tcl"
 cp "$results/slice_sites.tsv" "$handoff/slice_sites.tsv"
 cp "$results/scan_chains.tsv" "$handoff/scan_chains.tsv"
