@@ -120,10 +120,13 @@ export EQ_SRAM_CLOCK_LEAD ?= 0.80
 # (cts_repair.tcl, clock_trim.tcl, from r14u)
 export EQ_LEAF_UNIFORM ?= 1
 export EQ_CLOCK_TRIM   ?= 1
-# Far branches of the tree that arrive over EQ_CLOCK_LIFT ns after the
-# register mean move one level up, within their clock gate
-# (cts_repair.tcl, clock_lift.tcl, from r21)
-export EQ_CLOCK_LIFT   ?= 0.20
+# Trial, off by default: EQ_CLOCK_LIFT = 0.20 moves far branches of the
+# tree that arrive over 0.20 ns after the register mean one level up,
+# within their clock gate (cts_repair.tcl, clock_lift.tcl). Run r21 from
+# an empty folder with it on: its route-step ECO ended at -1.230 ns setup
+# with nets over their slew limit, so the signed-off flow stays r19's
+# (runs/r21_closure.rst).
+export EQ_CLOCK_LIFT   ?=
 
 # Repair waits for the POST_CTS_TCL hook, which first re-reads the SDC
 # so that the port budgets follow the built tree. The tree builder puts

@@ -36,11 +36,15 @@ set ::eq_leaf_uniform [expr {$::env(EQ_LEAF_UNIFORM) eq "1"}]
 source flow/clock_leaves.tcl
 
 # ---------------------------------------------------------------- late end of the tree
-# The leaf buffers and repeaters are legalized first, so that the steps
-# below judge arrivals from where they will stay: in trial r20t-1
-# repeaters set half way across the keep-out moved to its edge afterwards
-# and their branches arrived 0.24 ns later than the lift step had judged.
-detailed_placement
+# With the lift step below, the leaf buffers and repeaters are legalized
+# first, so that trim and lift judge arrivals from where they will stay:
+# in trial r20t-1 repeaters set half way across the keep-out moved to its
+# edge afterwards and their branches arrived 0.24 ns later than the lift
+# step had judged.
+set eq_lift_on [expr {[info exists ::env(EQ_CLOCK_LIFT)] && $::env(EQ_CLOCK_LIFT) ne ""}]
+if {$eq_lift_on} {
+  detailed_placement
+}
 if {$::env(EQ_CLOCK_TRIM) eq "1"} {
   source flow/clock_trim.tcl
 }
@@ -57,8 +61,9 @@ if {$::env(EQ_CLOCK_TRIM) eq "1"} {
 # the upper nets and pulled their neighbours late, round after round
 # (r20t-2, stopped); as here, 0.20 ns, 278 branches in 20 rounds (r20t-3).
 # Routed, r18e's far branches read about 0.2 ns later than this estimate,
-# hence 0.20. An empty value leaves the step out.
-if {$::env(EQ_CLOCK_LIFT) ne ""} {
+# hence 0.20. Off by default (flow/config.mk): run r21 took it to GDS and
+# its route-step ECO left setup at -1.230 ns (runs/r21_closure.rst).
+if {$eq_lift_on} {
   set ::eq_lift_late $::env(EQ_CLOCK_LIFT)
   source flow/clock_lift.tcl
 }

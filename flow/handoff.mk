@@ -9,7 +9,7 @@ HANDOFF_ODB   ?= $(RESULTS)/6_final.odb
 VIEWS         ?= views
 HANDOFF_RUN    = openroad -no_init -no_splash -threads 3 -exit
 # Run whose database is handed off, named in every view's header
-HANDOFF_LABEL ?= r21
+HANDOFF_LABEL ?= r19
 
 .PHONY: handoff handoff-lef handoff-timing handoff-files check-views views-refresh integration-tables
 
