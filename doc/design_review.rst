@@ -183,7 +183,9 @@ the run that shows it.
        name order (``flow/pins.tcl``, from ``e1648cb``); the pin placer
        then finds none to place.
      - runs r16 and r17 (stage hashes); run r18 (pins by script, 67 of 67
-       signal pins at their positions, FLW-0940)
+       signal pins at their positions, FLW-0940); run r19 (``703d322``
+       from an empty folder) gave r18's and r18e's databases at every
+       stage, ``6_final.odb`` included, and the same GDS records
    * - C3
      - high
      - The tree builder balanced each SRAM clock pin with up to 14 delay
@@ -210,9 +212,22 @@ the run that shows it.
        builder's balancing buffers over the late end are removed, and
        clock nets are routed on Metal4 and Metal5. The SRAM branches
        (C3) take the place of the late capture clock on the read path.
+       The late pins of r18e were word-gate registers placed across the
+       keep-out from the rest of their word, and ``u_buf.alpha_q``
+       registers spread over 500 um, at the ends of long branches. A
+       step tried from ``9ee2d5a`` (``flow/clock_lift.tcl``, opt-in with
+       ``EQ_CLOCK_LIFT=0.20``) gives a branch whose registers arrive over
+       0.20 ns after the mean at the clock-tree stage its clock from the
+       node above its driver, within its clock gate.
      - runs r14, r14u and r16: skew 1.152 ns, 36 pins beyond 0.50 ns of
        the mean (r12f 1.482 ns, 54); runs r18 and r18e: 1.366 and
-       1.369 ns, 67 and 70 pins, all late; open in ``signoff/pending``
+       1.369 ns, 67 and 70 pins, all late; trials r20t-1 to r20t-3 on
+       r18's placement (latest register 0.68, 0.42 and 0.20 ns after the
+       mean at the clock-tree stage); run r21 (lift on, from an empty
+       folder): skew 1.039 ns, latest register 0.541 ns after the mean,
+       71 pins beyond the band by at most 0.041 ns, but its route-step
+       ECO failed (C6), so the step is off by default from ``8729110``
+       and r19 stands (1.369 ns, 70 pins); open in ``signoff/pending``
    * - C5
      - medium
      - The block's abstract carries no antenna areas, so a chip-level wire
@@ -235,7 +250,11 @@ the run that shows it.
        run r18: -0.875 / -0.015 ns before, +0.034 / +0.099 ns after, and
        two routed nets of 0.63 and 0.69 pF left over their load limits,
        which the ECO now buffers at the driver (``3a72349``); run r18e:
-       +0.123 / +0.098 ns after the ECO, SIGNOFF PASS
+       +0.123 / +0.098 ns after the ECO, SIGNOFF PASS (r19 the same);
+       run r21: -0.238 / -0.016 ns before the ECO, -1.230 / +0.099 ns
+       after, since the ECO's fanout repair put ``sg13g2_buf_1`` buffers
+       on two new enable nets whose loads lie up to 1.1 mm apart, judged
+       without wire load; open
 
 3. Hand-off view findings
 =========================

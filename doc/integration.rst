@@ -15,11 +15,11 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r18e
+The figures below are taken from the hand-off views of run r19
 (``6_final.odb`` of the base flow). Tables marked as generated are written
 by ``make integration-tables`` from the views of the run named in them,
 and are refreshed with the views of each new run. Figures in the text that
-carry the label r18e are refreshed by hand.
+carry the label r19 are refreshed by hand.
 
 2. Views
 ========
@@ -30,20 +30,20 @@ kept in ``views/``, and sign-off compares them with a fresh build. After a
 new run they are refreshed with ``make handoff views-refresh
 integration-tables``. The files are listed below.
 
-=======================================  =========  ==================================================
-File                                     Committed  Content
-=======================================  =========  ==================================================
-``mummichog_eq.lef``                     yes        abstract: outline, pins, obstructions
-``mummichog_eq_CORNER.lib``              yes        timing model, one for each corner
-``mummichog_eq_MODE_CORNER.sdc``         yes        constraints of ``func`` and ``shift`` with numeric budgets
-``mummichog_eq.manifest``                yes        size and SHA-256 of every file below
-``mummichog_eq.gds``                     no         layout, the flow's final GDS
-``mummichog_eq.v``                       no         final netlist without supply pins
-``mummichog_eq_pg.v``                    no         final netlist with ``VDD`` and ``VSS``
-``mummichog_eq_CORNER.spef``             no         extracted parasitics, one for each corner
-``slice_place.tcl``, ``slice_sites.tsv`` no         slice placement script and its assigned sites
-``scan_chains.tsv``, ``scan_summary.tsv`` no        scan chain order and summary
-=======================================  =========  ==================================================
+=========================================  =========  ==========================================================
+File                                       Committed  Content
+=========================================  =========  ==========================================================
+``mummichog_eq.lef``                       yes        abstract: outline, pins, obstructions
+``mummichog_eq_CORNER.lib``                yes        timing model, one for each corner
+``mummichog_eq_MODE_CORNER.sdc``           yes        constraints of ``func`` and ``shift`` with numeric budgets
+``mummichog_eq.manifest``                  yes        size and SHA-256 of every file below
+``mummichog_eq.gds``                       no         layout, the flow's final GDS with its dates set to zero
+``mummichog_eq.v``                         no         final netlist without supply pins
+``mummichog_eq_pg.v``                      no         final netlist with ``VDD`` and ``VSS``
+``mummichog_eq_CORNER.spef``               no         extracted parasitics, one for each corner
+``slice_place.tcl``, ``slice_sites.tsv``   no         slice placement script and its assigned sites
+``scan_chains.tsv``, ``scan_summary.tsv``  no         scan chain order and summary
+=========================================  =========  ==========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, with the kit's SRAM views at ``fast_1p32V_m55C`` for
@@ -65,7 +65,7 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r18e, generated from its hand-off views (make integration-tables).
+Figures of run r19, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
@@ -86,7 +86,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r18e, generated from its hand-off views (make integration-tables).
+Figures of run r19, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -123,7 +123,7 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r18e, generated from its hand-off views (make integration-tables).
+Figures of run r19, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
@@ -140,7 +140,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.160% on either rail in run r18e, with
+The static drop inside the block was at most 0.160% on either rail in run r19, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -169,7 +169,7 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r18e, generated from its hand-off views (make integration-tables).
+Figures of run r19, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
@@ -187,8 +187,8 @@ much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
 the chip's tree must balance four sinks of about 2.7 ns of insertion at
-the slow corner (r18e) against its own registers. Inside the block the
-register clock pins spread over 1.37 ns at the slow corner in r18e, and
+the slow corner (r19) against its own registers. Inside the block the
+register clock pins spread over 1.37 ns at the slow corner in r19, and
 the registers at the ports lie within the sign-off band around the mean.
 
 7. Port timing
@@ -207,7 +207,7 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r18e, generated from its hand-off views (make integration-tables).
+Figures of run r19, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
@@ -224,9 +224,9 @@ every output, shift  10.00        40.00        +28.486                 +0.251
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates, and
-its worst figures in run r18e were +0.123 ns setup and +0.098 ns hold
+its worst figures in run r19 were +0.123 ns setup and +0.098 ns hold
 over all corners and modes. The models give every output's
-clock-to-output within 1.0 ps of flat timing in r18e (section 11).
+clock-to-output within 1.0 ps of flat timing in r19 (section 11).
 
 8. Reset
 ========
@@ -247,7 +247,7 @@ order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r18e, generated from its hand-off views (make integration-tables).
+Figures of run r19, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register
@@ -291,7 +291,7 @@ would then run parallel to the chip's TopMetal2.
 The abstract has no antenna figures, since ``write_abstract_lef`` writes
 none. Each input of the signed-off block has an antenna diode beside its
 first gate, so chip nets into it need no diode for the block's gates
-(run r18e: 34 gates on input port nets, each with a diode within 10 um). Each
+(run r19: 34 gates on input port nets, each with a diode within 10 um). Each
 output is driven by a buffer of the block. The chip checks the antenna
 ratio of its own nets at the gates that the block's outputs drive.
 
@@ -314,7 +314,7 @@ abstract with the database: size, every pin's name, direction, layer and
 shape on its edge, the supply straps, the keep-out hole on Metal1 to
 Metal5 and the TopMetal1 cover.
 
-On r18e every item passed (setup and hold within 0.1 ps, clock-to-output
+On r19 every item passed (setup and hold within 0.1 ps, clock-to-output
 within 1.0 ps). A copy of the views with a setup 0.25 ns late in the slow
 model and one input pin on Metal4 made the check fail on exactly those two
 items (``tests/cases/check_views_bad/run.sh``). The numeric constraints

@@ -60,6 +60,10 @@ r18    6      routed,      57,135       +0.034    0.000     +0.099    0      0  
               extracted
 r18e   6      routed,      57,129       +0.123    0.000     +0.098    0      0           860,604
               extracted
+r19    6      routed,      57,129       +0.123    0.000     +0.098    0      0           860,604
+              extracted
+r21    6      routed,      57,007       -1.230    -19.932   +0.099    0      not run     857,747
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -122,8 +126,14 @@ branch round the keep-out); its row is sign-off's reading, which passed
 every check but electrical (two nets). Run r18r repeated its stages up to
 global placement from an empty folder and gave the same database at every
 stage. Run r18e repeats r18's route step with the ECO of ``3a72349``
-and passed sign-off (SIGNOFF PASS, 31 checks; record ``r18_closure.rst``);
-it is the run that the README reports.
+and passed sign-off (SIGNOFF PASS, 31 checks; record ``r18_closure.rst``).
+
+Run r19 is commit ``703d322`` from an empty build folder; every stage
+database equals r18's and r18e's (``r21_closure.rst``, section 1), and its
+row is its own sign-off reading with the views of ``8729110``. It is the
+run that the README reports. Run r21 is commit ``9ee2d5a`` (clock lift
+on) from an empty build folder, stopped after its route step; its row is
+the route-step ECO's own extracted reading, not sign-off's.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -153,5 +163,7 @@ Record                                  Decision
 ``r16_closure.rst``                     closure runs on the fixed outline, r16 to r17
 ``r18_closure.rst``                     pins by script, output buffers at their pins, ECO
                                         buffers on overloaded routed nets; r18, r18r, r18e
+``r21_closure.rst``                     r19 repeats r18e; clock lift trials r20t; run r21
+                                        not adopted (route-step ECO); release record of r19
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

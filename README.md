@@ -7,32 +7,33 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r18e](runs/layout_r18e.png)
+![Layout of run r19](runs/layout_r19.png)
 
-The picture shows the final database of run r18e on the fixed outline
+The picture shows the final database of run r19 on the fixed outline
 (made by `flow/layout_image.tcl` and `flow/layout_image.py`): SRAM macros
 in grey, the monitor keep-out hatched, the slice-placed state-metric and
 branch-metric registers in red, standard cells in blue without fill, and
 TopMetal1 straps.
 
-**Status: SIGNOFF PASS on the fixed outline (run r18e), one own target
-open, release 1.0 not made.** Run r18 is commit `e1648cb` from an empty
-build folder in a clean checkout (`make final handoff`, 14 threads,
-2 h 46 min): the fixed outline of specification section 9, pins placed
-by script, SRAM clock branches 0.80 ns ahead of their registers, clock
-nets on Metal4 and Metal5, an antenna diode beside each input's first
-gate and the route-step ECO. Its sign-off failed only electrical, on two
-routed nets that the ECO's repair had left. Run r18e repeats r18's route
-step and the stages after it, on r18's global route, with the ECO of
-commit `3a72349`, which buffers such nets at their drivers; the scripts
-that the earlier stages read are the same in both commits. `signoff run`
-on r18e ends **SIGNOFF PASS** (31 checks passed, DRC on the kit's main
-decks and LVS included), and it passed again with `--release`. Open: the
-project's own clock-band target (70 register clock pins beyond 0.50 ns
-of the mean), the kit's extra DRC decks, and a run of the current commit
-from an empty build folder to GDS (`runs/r18_closure.rst`). The figures
-below come from r18e unless the table names another run. The RTL is
-frozen from `73ef0fc`.
+**Status: release 1.0 is the commit that adds its record,
+`runs/release_1_0.rst`: SIGNOFF PASS from an empty build folder, one own
+target open.** Run r19 is commit `703d322` in a clean checkout with an
+empty build folder (`make final handoff`, 14 threads, 2 h 51 min): the
+fixed outline of specification section 9, pins placed by script, SRAM
+clock branches 0.80 ns ahead of their registers, clock nets on Metal4
+and Metal5, an antenna diode beside each input's first gate and the
+route-step ECO. Every stage database of r19 equals the one of r18 and
+r18e (`runs/r21_closure.rst`, section 1). Its hand-off views were made
+again with the hand-off scripts of `8729110`, whose layout scripts are
+r19's. `signoff run --record` on r19 ends **SIGNOFF PASS** (31
+checks passed, DRC on the kit's main decks and LVS included), and
+`signoff run --release` passed as well. The kit's six extra DRC decks
+found 0 markers on the same layout (3 h 38 min). Open: the project's own
+clock-band target (70 register clock pins beyond 0.50 ns of the mean). A
+clock-tree step that moves late branches up the tree was tried to GDS in
+run r21 and is off by default: its route-step ECO failed
+(`runs/r21_closure.rst`). The figures below come from r19 unless the
+table names another run. The RTL is frozen from `73ef0fc`.
 
 ## Targets and measured results
 
@@ -41,26 +42,26 @@ measured so far, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.123 ns (func, slow corner), slack 42 of 42 items | r18e, signoff |
-| Hold, slow and fast | >= 0 | +0.098 ns (fast corner) | r18e, signoff |
-| Slew and load limits | the kit's | 19 of 19 items pass | r18e, signoff |
-| SRAM clock ahead of its registers | at or ahead | lead 0.58 to 0.86 ns on all seven SRAMs (extracted, slow corner) | r18e, own routed check |
-| Register clock spread | 0.50 ns of the mean (own) | insertion 2.254 to 3.622 ns (mean 2.734 ns), skew 1.369 ns; 70 pins beyond the band, all late (r16: 1.152 ns, 36 pins) | r18e, own routed check |
+| Clock, func and shift, slow corner | 8.70 ns, 40.0 ns | setup +0.123 ns (func, slow corner), slack 42 of 42 items | r19, signoff |
+| Hold, slow and fast | >= 0 | +0.098 ns (fast corner) | r19, signoff |
+| Slew and load limits | the kit's | 19 of 19 items pass | r19, signoff |
+| SRAM clock ahead of its registers | at or ahead | lead 0.58 to 0.86 ns on all seven SRAMs (extracted, slow corner) | r19, own routed check |
+| Register clock spread | 0.50 ns of the mean (own) | insertion 2.254 to 3.622 ns (mean 2.734 ns), skew 1.369 ns; 70 pins beyond the band, all late (r21 with the clock lift: 1.039 ns, 71 pins) | r19, own routed check |
 | Input stall, sustained 512-symbol bursts | 0 cycles | 0 | bench `test=workload` |
 | Tail latency | N + 24 | N + 13 | bench `test=workload` |
-| Placed cells | about 32,000 | 57,129 routed (BM_W = 6) | r18e, own routed check |
-| Utilization | 52% | 51.8% routed (cells without fill, plus macros, over the core) | r18e, own routed check |
-| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r18e |
-| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r18e, own routed check |
-| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r18e, own routed check |
-| Input antenna diodes | beside each input's first gate | 34 of 34 gates | r18e, own routed check |
-| Scan | 8 chains, full scan | 8 chains, 5,085 bits shifted through the final netlist | r18e, `make scan-shift` |
-| Layers | Metal2-5 signals, no TopMetal2 | as required | r18e, own routed check |
-| Global-route overflow | 0 | 0 | r18 (r18e's global route) |
-| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r18e |
-| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11; extra decks not run | r18e, signoff |
-| IR drop, power | 3% | 0.160% worst rail, 96.6 mW | r18e, signoff |
-| Hand-off views | models within 2 ps / 25 ps of flat timing | setup and hold within 0.1 ps, clock-to-output within 1.0 ps, LEF items pass | r18e, `make check-views` |
+| Placed cells | about 32,000 | 57,129 routed (BM_W = 6) | r19, own routed check |
+| Utilization | 52% | 51.8% routed (cells without fill, plus macros, over the core) | r19, own routed check |
+| Outline | about 1.6:1, fixed at RTL freeze | core 2365.92 x 1477.98 um (1.60:1), die 3,580,703 um2 | r19 |
+| Keep-out | 7% of core, no cells, no Metal1-5 | 494.7 um square, no cells or Metal1-5 shapes | r19, own routed check |
+| Slice registers | within 2 rows and 5 um | worst offset 0.00 um (1,056 registers) | r19, own routed check |
+| Input antenna diodes | beside each input's first gate | 34 of 34 gates | r19, own routed check |
+| Scan | 8 chains, full scan | 8 chains, 5,085 bits shifted through the final netlist | r19, `make scan-shift` |
+| Layers | Metal2-5 signals, no TopMetal2 | as required | r19, own routed check |
+| Global-route overflow | 0 | 0 | r19 |
+| Detailed-route violations | 0 | 0 (after the flow's antenna rounds and the ECO's route) | r19 |
+| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11; 0 markers on the six extra decks | r19, signoff; extra decks on r18e's GDS (same records) |
+| IR drop, power | 3% | 0.160% worst rail, 96.6 mW | r19, signoff |
+| Hand-off views | models within 2 ps / 25 ps of flat timing | setup and hold within 0.1 ps, clock-to-output within 1.0 ps, LEF items pass | r19, `make check-views` |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 
@@ -69,22 +70,22 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- The register clock band (own target): 70 pins of r18e beyond 0.50 ns
-  of the mean, all late, skew 1.369 ns (r16: 36 pins, 1.152 ns). They are
-  word groups of centroid registers and `u_buf.alpha_q` registers behind
-  leaf buffers that are added after the tree builder's balancing. Listed
-  in `signoff/pending`.
-- Reproduction: r18e joins r18's stages through global route (commit
-  `e1648cb`) with a route step of commit `3a72349`. Run r18r repeated
-  r18's stages up to global placement bit for bit, but no run of the
-  current commit has gone from an empty build folder to GDS.
-- DRC with the kit's extra decks on r18e's GDS: two of the six decks
-  ended with 0 markers (16 and 17 minutes); the other four had not ended
-  after about 30 minutes, when the work was handed in, and have no
-  verdict (`runs/r18_closure.rst`, section 5). On r11 five of the six
-  found 0 markers and the sixth had not ended after 2 h 55 min.
-- Release 1.0 is not made. `signoff run --release` on r18e passed, but
-  the open items above stand.
+- The register clock band (own target): 70 pins of r19 beyond 0.50 ns
+  of the mean, all late, skew 1.369 ns. They are word-gate registers
+  placed across the monitor keep-out from the rest of their word, and
+  `u_buf.alpha_q` registers, at the ends of long branches. The clock
+  lift step (`flow/clock_lift.tcl`, `EQ_CLOCK_LIFT=0.20`) took run r21 to
+  1.039 ns and 0.041 ns of excess, still 71 pins, and r21's route-step
+  ECO failed (below). Listed in `signoff/pending`.
+- The route-step ECO sizes buffers on the nets that it creates without
+  wire load (their parasitics are not estimated): in r21 it put
+  `sg13g2_buf_1` buffers on two enable nets with loads 1.1 mm apart and
+  setup ended at -1.230 ns. r19's ECO did not meet the case, but the
+  weakness stands (design review C6).
+- The planned size of about 32,000 cells is not met (57,129 routed at
+  BM_W = 6, the smallest allowed width).
+- The SRAMs have no test path inside the block: their BIST ports are
+  tied off (integration notes, section 9).
 
 ## Tools
 
