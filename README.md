@@ -104,7 +104,7 @@ Verilator, KLayout and Python 3.
 | `make place` | synthesis through detailed placement in `build/flow` |
 | `make check-placed` | the placed-design check (floorplan, keep-out, pins, scan, slices) |
 | `make cases` | regenerates the bench cases from the reference model |
-| `make signoff` | the flow to GDS and the hand-off views, then `signoff run` and the project's own checks |
+| `make signoff` | the flow to GDS and the hand-off views, then `signoff run` and the project's own checks; it exits 1 while the own clock band is open |
 | `make handoff` | the hand-off views of the routed database (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest) |
 | `make check-views` | the views' own check: Liberty against flat timing of the routed block, LEF against the database |
 | `make check-routed` | the routed check: utilization, slices, keep-out, layers, input diodes, clock band, SRAM clock lead |
