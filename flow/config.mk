@@ -183,6 +183,10 @@ ifeq ($(EQ_DRT_ECO),1)
 export POST_DETAIL_ROUTE_TCL   = flow/drt_eco.tcl
 export EQ_ECO_SETUP_MARGIN    ?= 0.10
 export EQ_ECO_HOLD_MARGIN     ?= 0.10
+# Delay buffers of the tree builder that pad only late registers on the
+# routed tree are removed at the start of the ECO (clock_band_trim.tcl,
+# from r23); EQ_CLOCK_BAND_TRIM = 0 leaves them
+export EQ_CLOCK_BAND_TRIM     ?= 1
 endif
 
 # Decap cells go into the free sites at the end of the route step, where

@@ -22,31 +22,59 @@ set_propagated_clock [all_clocks]
 # Extraction runs on a saved copy in a process of its own, because
 # extract_parasitics drops the router's patch wires (r12e lost them and
 # failed 8,274 minimum-area rules at sign-off).
-proc eco_extract {tag} {
+proc eco_extract {tag {keep 0}} {
   set dir $::env(RESULTS_DIR)
   set odb $dir/5_2_route_$tag.odb
   if {![file exists $odb]} { write_db $odb }
   set ::env(EQ_ECO_ODB)  $odb
   set ::env(EQ_ECO_SPEF) $dir/$tag.spef
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >& $::env(LOG_DIR)/5_2_route_$tag.log
+  eco_read_spef $tag {}
+  if {!$keep} { file delete $dir/$tag.spef }
+}
+
+# Reads an extraction at both corners, leaving out the nets named in
+# exclude (their parasitics stay the placement estimate).
+proc eco_read_spef {tag exclude} {
+  set dir $::env(RESULTS_DIR)
+  set drop [dict create]
+  foreach name $exclude { dict set drop [string map {\\ {}} $name] 1 }
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set in [open $dir/$tag.spef]
     set out [open $dir/${tag}_$corner.spef w]
     set seen 0
+    set indices [dict create]
+    set skip 0
+    set dropped 0
     while {[gets $in line] >= 0} {
       if {!$seen && [regexp {^\*C_UNIT 1 PF} $line]} {
         set line "*C_UNIT $scale PF"
         set seen 1
+      }
+      if {[dict size $drop]} {
+        if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]
+            && [dict exists $drop [string map {\\ {}} $name]]} {
+          dict set indices $index 1
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
+          set skip [expr {[dict exists $indices $index] || [dict exists $drop [string map {\\ {}} $index]]}]
+          if {$skip} { incr dropped }
+        }
+        if {$skip} {
+          if {[string match {\*END*} $line]} { set skip 0 }
+          continue
+        }
       }
       puts $out $line
     }
     close $in
     close $out
     if {!$seen} { error "ECO: no *C_UNIT 1 PF line in $dir/$tag.spef" }
+    if {$dropped != [dict size $drop]} {
+      utl::warn FLW 1055 "ECO: $dropped of [dict size $drop] nets left out of $tag.spef at $corner"
+    }
     read_spef -corner $corner $dir/${tag}_$corner.spef
     file delete $dir/${tag}_$corner.spef
   }
-  file delete $dir/$tag.spef
 }
 
 proc eco_report {tag} {
@@ -67,7 +95,7 @@ proc eco_report {tag} {
 # the resizer took new nets as bare pins (EST-0027): r21 left
 # sg13g2_buf_1 buffers on enable nets with loads 1.1 mm apart.
 estimate_parasitics -placement
-eco_extract pre_eco
+eco_extract pre_eco 1
 eco_report before
 
 # ---------------------------------------------------------------- snapshot
@@ -92,6 +120,19 @@ proc eco_snapshot {} {
 source flow/routing_layers.tcl
 global_route -start_incremental -allow_congestion
 set before [eco_snapshot]
+
+# ---------------------------------------------------------------- clock band
+# Delay buffers that the routed arrivals show to pad only late registers
+# are removed first (clock_band_trim.tcl), so that the repairs below work
+# on the clock that sign-off will see.
+source flow/clock_band.tcl
+source flow/clock_band_trim.tcl
+if {![info exists ::env(EQ_CLOCK_BAND_TRIM)] || $::env(EQ_CLOCK_BAND_TRIM) eq "1"} {
+  eq_clock_band eco_routed
+  eq_clock_band_trim pre_eco
+  eq_clock_band eco_trimmed
+}
+file delete $::env(RESULTS_DIR)/pre_eco.spef
 
 set setup_margin [expr {[info exists ::env(EQ_ECO_SETUP_MARGIN)] ? $::env(EQ_ECO_SETUP_MARGIN) : 0.10}]
 set hold_margin  [expr {[info exists ::env(EQ_ECO_HOLD_MARGIN)]  ? $::env(EQ_ECO_HOLD_MARGIN)  : 0.10}]
@@ -283,6 +324,13 @@ set after [eco_snapshot]
 set touched {}
 set added 0
 set changed 0
+set removed 0
+dict for {name info} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+    foreach net [lindex $info 2] { dict set touched $net 1 }
+  }
+}
 dict for {name info} $after {
   if {![dict exists $before $name]} {
     incr added
@@ -302,7 +350,7 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-utl::info FLW 970 "ECO: $added cells added, $changed changed or moved; [dict size $touched] nets touched, $destroyed wires removed"
+utl::info FLW 970 "ECO: $added cells added, $removed removed, $changed changed or moved; [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ---------------------------------------------------------------- route and antennas
