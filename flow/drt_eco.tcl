@@ -34,7 +34,9 @@ proc eco_extract {tag {keep 0}} {
 }
 
 # Reads an extraction at both corners, leaving out the nets named in
-# exclude (their parasitics stay the placement estimate).
+# exclude, which then get a placement estimate each. Reading a SPEF file
+# drops every estimate made before it (flow/eco_replay.tcl), so that a
+# net left out and not estimated again would carry no wire at all.
 proc eco_read_spef {tag exclude} {
   set dir $::env(RESULTS_DIR)
   set drop [dict create]
@@ -74,6 +76,17 @@ proc eco_read_spef {tag exclude} {
     }
     read_spef -corner $corner $dir/${tag}_$corner.spef
     file delete $dir/${tag}_$corner.spef
+  }
+  set estimated 0
+  foreach name $exclude {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  if {[llength $exclude]} {
+    utl::info FLW 1056 "ECO: $estimated nets left out of $tag.spef given a placement estimate"
   }
 }
 
