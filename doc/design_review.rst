@@ -323,13 +323,14 @@ failing case, the fix and the run that covers it.
        200 um apart): skew 0.699 ns, 0 pins beyond, but 17 tree nets over
        the fanout limit; run r23: skew 1.072 ns, 8 pins beyond, all below
        one late capture gate, and sign-off's port-register item 14 ps
-       over; open
+       over; run r24 with R8: skew 0.862 ns, 0 pins beyond, closed
    * - R2
      - medium
      - r19's tree had 2,454 buffers for 4,949 register clock pins, up to
        21 stages deep, and a mean insertion of 2.73 ns; its cells drew
        14.3 of 96.6 mW.
-     - Tree buffers 200 um apart, shallow trees below the gate copies,
+     - Shallow trees below the gate copies, tree buffers 100 um apart
+       (200 um left 17 first-level nets over the fanout limit, run r22),
        and the tree reported by level and kind (``make clock-report``,
        which also gives the tree's share of sign-off's power).
      - run r23 (``make clock-report``): 1,738 buffers, tree power 14.54
@@ -386,4 +387,27 @@ failing case, the fix and the run that covers it.
        the end of the route step's ECO, with a router pass to clear any
        conflict with its wires, and plain fill where they don't fit
        (``flow/decap_fill.tcl``).
-     - run r23: 103,799 decap cells, DRC on the main decks and LVS pass
+     - run r23: 103,799 decap cells, DRC on the main decks and LVS pass;
+       run r24: 103,813
+   * - R8
+     - high
+     - r23's routed tree clocked the 474 registers below
+       ``clkbuf_4_1_0_clk`` 0.22 to 0.69 ns after the mean (sign-off's
+       slow-corner extraction): that trunk runs from below SRAM
+       ``u_bank_b0`` to the channel above it and goes round the SRAM's
+       east end (0.40 pF of wire, 0.31 ns), which the tree builder's
+       estimate did not see, and its delay buffers padded two capture
+       gates below it further. Sign-off's port-register item read
+       0.514 ns against 0.5 ns.
+     - The route-step ECO trims the late end of the routed tree on its
+       extraction before any repair (``flow/clock_band_trim.tcl``,
+       specification section 2.1): the builder's delay buffers that pad
+       only late registers are removed, and a tree buffer whose
+       registers all arrive late takes its clock one stage up. The
+       changed nets get a placement estimate and are routed with the
+       ECO's other changes.
+     - ``make eco-replay`` on r23's saved database: predicted spread
+       -0.453 to +0.380 ns; run r24 (same database before its ECO):
+       ``delaybuf_120_clk`` and ``delaybuf_124_clk`` removed,
+       ``clkbuf_4_1_0_clk`` lifted, routed skew 0.862 ns with 0 pins
+       beyond 0.50 ns

@@ -80,7 +80,7 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r23, generated from its hand-off views (make integration-tables).
+Figures of run r24, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
@@ -101,7 +101,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r23, generated from its hand-off views (make integration-tables).
+Figures of run r24, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -138,7 +138,7 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r23, generated from its hand-off views (make integration-tables).
+Figures of run r24, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
@@ -184,14 +184,14 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r23, generated from its hand-off views (make integration-tables).
+Figures of run r24, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
 ===============  =============  ===========  =========  ============================
-slow_1p08V_125C  1.697          3.263        2.827      2.686 / 2.969
-typ_1p20V_25C    1.085          2.107        1.758      1.670 / 1.846
-fast_1p32V_m40C  0.752          1.451        1.172      1.113 / 1.230
+slow_1p08V_125C  1.697          3.057        2.819      2.678 / 2.960
+typ_1p20V_25C    1.085          1.989        1.754      1.666 / 1.842
+fast_1p32V_m40C  0.752          1.372        1.169      1.111 / 1.228
 ===============  =============  ===========  =========  ============================
 
 .. end generated: insertion
@@ -224,18 +224,18 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r23, generated from its hand-off views (make integration-tables).
+Figures of run r24, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
 ===================  ===========  ===========  ======================  =====================
-west inputs, func    3.50         8.70         +2.521                  +0.433
-west output, func    3.50         8.70         +4.319                  +0.312
-east input, func     4.35         8.70         +0.585                  +0.565
-east outputs, func   4.35         8.70         +2.833                  +0.316
-north outputs, func  4.35         8.70         +2.915                  +0.240
-every input, shift   10.00        40.00        +22.033                 +0.251
-every output, shift  10.00        40.00        +28.483                 +0.240
+west inputs, func    3.50         8.70         +2.537                  +0.425
+west output, func    3.50         8.70         +4.311                  +0.314
+east input, func     4.35         8.70         +0.598                  +0.561
+east outputs, func   4.35         8.70         +2.822                  +0.318
+north outputs, func  4.35         8.70         +2.907                  +0.234
+every input, shift   10.00        40.00        +22.051                 +0.249
+every output, shift  10.00        40.00        +28.472                 +0.234
 ===================  ===========  ===========  ======================  =====================
 
 .. end generated: budgets
@@ -264,7 +264,7 @@ order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r23, generated from its hand-off views (make integration-tables).
+Figures of run r24, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register

@@ -53,12 +53,25 @@ with the same clock, enable and test enable. A gate then never spans the
 keep-out or more than 300 um of the core, so that its tree stays shallow
 and local. The tree builder clusters registers and gates in groups of up
 to eight within 60 um (registers) and 120 um (gates), balances levels
-across the gates and places tree buffers 200 um apart. Leaf nets whose
-sinks lie over 250 um apart are rebuilt with a buffer for each group of up
-to eight sinks, and every load of such a net gets the same stages so that
-its sinks stay balanced. The tree builder's balancing buffers whose
-registers all arrive over 0.25 ns after the mean are then removed. Clock
-nets are routed on Metal4 and Metal5.
+across the gates and places tree buffers 100 um apart (at 200 um it left
+the first level of 17 tree nets with up to 32 loads, over the fanout
+limit of 8). Leaf nets whose sinks lie over 250 um apart are rebuilt with
+a buffer for each group of up to eight sinks, and every load of such a
+net gets the same stages so that its sinks stay balanced. The tree
+builder's balancing buffers whose registers all arrive over 0.25 ns after
+the mean are then removed. Clock nets are routed on Metal4 and Metal5.
+
+The tree builder judges its balance on a wire estimate that knows no
+SRAM, while a routed trunk that would cross one goes round it. After
+detailed routing, on the extracted arrivals at the slow corner, the
+route step's ECO therefore trims the late end of the tree before any
+repair: for each register clocked over 0.40 ns after the mean, the
+nearest of the builder's delay buffers above it is removed, or, where none
+may go, the highest tree buffer above it takes its clock one stage up.
+Either change is made only where every register below it arrives after
+the mean and stays within 0.40 ns before the mean afterwards, and a net
+never takes more than 8 loads. The changed nets are routed again with the
+ECO's repairs.
 
 The SRAM clock pins are not on that tree. Each SRAM has a branch of its own
 from a buffer beside the ``clk`` pin, a chain of buffers spread evenly

@@ -221,8 +221,8 @@ proc eq_clock_band_round {registers mean} {
 # Rounds, at most four, on the routed arrivals less the gains of the
 # changes made: timing is not updated between rounds, since a changed net
 # has only a placement estimate until it is routed again, and that
-# estimate knows no SRAM to go round (on r23, clknet_leaf_14_clk read
-# 0.11 ns faster on its estimate than on its extraction). Once the rounds
+# estimate knows no SRAM to go round (on r23, clknet_leaf_14_clk reaches
+# a load below SRAM u_bank_b0 round the SRAM's west end). Once the rounds
 # are done, the changed nets get a placement estimate and every other net
 # its extraction again (eco_read_spef in drt_eco.tcl, from the
 # extraction tag given).

@@ -127,9 +127,9 @@ says    = "RESET FAIL"
 needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
 
 # ---------------------------------------------------------------- routed check faults
-# Each fault trips its own item of the routed check. Every item but clock
-# is judged, and the clock item has no fault here, since it fails on the
-# clean copy (README, what is open); plant.sh clock plants one.
+# Each fault trips its own item of the routed check. The first six judge
+# every item but the clock band, as they did while the band was open
+# (run r23); the clock fault judges every item.
 [[fault]]
 name    = "routed_slice_moved"
 build   = "bash tests/cases/check_routed_bad/plant.sh slices"
@@ -185,6 +185,16 @@ name    = "routed_sram_clock_late"
 build   = "bash tests/cases/check_routed_bad/plant.sh sram_clock"
 command = "make check-routed CHECK_ROUTED_ITEMS='utilization slices keepout layers topmetal2 diodes sram_clock'"
 says    = "FAIL  sram_clock"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.spef",
+           "$flow/results/ihp-sg13g2/mummichog_eq/base/slice_sites.tsv",
+           "$flow/sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+           "$flow/sram_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"]
+
+[[fault]]
+name    = "routed_clock_late"
+build   = "bash tests/cases/check_routed_bad/plant.sh clock"
+command = "make check-routed"
+says    = "FAIL  clock"
 needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.spef",
            "$flow/results/ihp-sg13g2/mummichog_eq/base/slice_sites.tsv",
            "$flow/sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
