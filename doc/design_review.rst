@@ -366,8 +366,10 @@ failing case, the fix and the run that covers it.
      - One planted fault for each of its items but utilization
        (``tests/cases/check_routed_bad/plant.sh``), listed as sign-off
        faults.
-     - sign-off ``faults`` on run r23 (11 of 11); the clock item has no
-       fault while its clean copy fails
+     - sign-off ``faults`` on run r23 (11 of 11), the clock item without
+       a fault while its clean copy failed; on run r24, whose clean copy
+       passes every item, with the clock fault ``routed_clock_late``
+       (``signoff run --release``, runs/release_1_1.rst)
    * - R6
      - medium
      - Both hand-off netlists left out the 317 antenna diodes of r19 and

@@ -15,11 +15,11 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r23
+The figures below are taken from the hand-off views of run r24
 (``6_final.odb`` of the base flow). Tables marked as generated are written
 by ``make integration-tables`` from the views of the run named in them,
 and are refreshed with the views of each new run. Figures in the text that
-carry the label r23 are refreshed by hand.
+carry the label r24 are refreshed by hand.
 
 2. Views
 ========
@@ -63,8 +63,8 @@ their subcircuits are empty and LVS extracts no device from them. The kit
 has no tap or endcap cells. The netlist without supply pins
 (``mummichog_eq.v``) holds the same cells except the decap cells, which
 have no signal pin. It keeps the antenna diodes, whose pins the SPEF files
-name. In run r23 the supply netlist holds 160,041 instances, 103,799 of
-them decap cells, the netlist without supply pins 56,242, and 29,188
+name. In run r24 the supply netlist holds 160,047 instances, 103,813 of
+them decap cells, the netlist without supply pins 56,234, and 29,184
 fill cells are left out of both.
 
 Each timing model is written in a session with its corner alone, with no
@@ -155,7 +155,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.211% on either rail in run r23, with
+The static drop inside the block was at most 0.211% on either rail in run r24, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -202,11 +202,10 @@ much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
 the chip's tree must balance four sinks of about 2.8 ns of insertion at
-the slow corner (r23) against its own registers. Inside the block the
-register clock pins spread over 1.07 ns at the slow corner in r23. One
-register at a port (the first of scan chain 0) lies 0.514 ns after the
-port registers' mean, 14 ps outside the sign-off band; the others lie
-within it.
+the slow corner (r24) against its own registers. Inside the block the
+register clock pins spread over 0.86 ns at the slow corner in r24, all
+within 0.50 ns of their mean, and the port registers lie within 0.32 ns
+of the port registers' mean (sign-off's band is 0.5 ns).
 
 7. Port timing
 ==============
@@ -241,9 +240,9 @@ every output, shift  10.00        40.00        +28.472                 +0.234
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates, and
-its worst figures in run r23 were +0.113 ns setup and +0.099 ns hold
+its worst figures in run r24 were +0.113 ns setup and +0.092 ns hold
 over all corners and modes. The models pass the views check against flat
-timing in r23 (section 11).
+timing in r24 (section 11).
 
 8. Reset
 ========
@@ -333,7 +332,7 @@ Metal5 and the TopMetal1 cover. Last, it compares the instance names and
 masters of both netlists with the database's cells that contain a device,
 by the rule of section 2.
 
-On r23 every item passed. The netlists first handed off from r19 lacked the 317
+On r24 every item passed. The netlists first handed off from r19 lacked the 317
 antenna diodes and fail the netlist items. Written again from the same
 database, they pass. A copy of the views with a setup 0.25 ns late in the
 slow model, one input pin on Metal4 and one antenna diode taken out of the

@@ -68,6 +68,8 @@ r22e   6      routed,      56,000       +0.195    0.000     +0.084    0      not
               extracted
 r23    6      routed,      56,235       +0.113    0.000     +0.099    0      0           840,895
               extracted
+r24    6      routed,      56,227       +0.113    0.000     +0.092    0      0           840,760
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -144,7 +146,10 @@ apart) taken through the route step of ``7d86693``; its row is the
 route-step ECO's reading. Run r23 is commit ``7d86693`` from an empty
 build folder, and its row is sign-off's reading (SIGNOFF FAIL on one
 clocks item, ``r23_closure.rst``). Area leaves out r23's 103,799 decap
-cells.
+cells. Run r24 is commit ``c721607`` from an empty build folder (the
+route-step ECO trims the routed clock band first); its row is sign-off's
+reading, and it is the layout of release 1.1 (``r24_closure.rst``,
+``release_1_1.rst``). Area leaves out its 103,813 decap cells.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -178,5 +183,7 @@ Record                                  Decision
                                         not adopted (route-step ECO); release record of r19
 ``r23_closure.rst``                     clock gate copies, decap fill, ECO wire estimates;
                                         trials r22t, runs r22, r22e and r23
+``r24_closure.rst``                     route-step trim of the routed clock band; run r24
+``release_1_1.rst``                     release record of r24
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================
