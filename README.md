@@ -17,10 +17,9 @@ decap cells, and TopMetal1 straps.
 
 **Status: release 1.1 (run r24) is signed off: `signoff run --release`
 ended SIGNOFF PASS on r24 with the committed views and figures, and every
-own check passes, the register clock band among them.** The release
-commit is the one that carries `runs/release_1_1.rst` (`git log -1 --
-runs/release_1_1.rst`); release 1.0 (commit `40c980c`, run r19) is the
-one before it. Run r24 is commit `c721607` in a clean checkout with an
+own check passes, the register clock band among them.** Release 1.1 is
+commit `2616141`, the one that carries `runs/release_1_1.rst`; release
+1.0 (commit `40c980c`, run r19) is the one before it. Run r24 is commit `c721607` in a clean checkout with an
 empty build folder (`make signoff` with `--record`, 14 threads, 04:21 to
 06:18 UTC to GDS, 07:09 with sign-off and own checks), with the layout
 changes of this revision: a copy of each clock gate beside each placed
