@@ -39,8 +39,15 @@ To reproduce from a clean checkout, with the tools of the README:
 
 On the release commit this runs the same sign-off without ``--record``,
 so that ``record`` compares with ``runs/signoff.csv``, and ``rebuilt``
-compares the fresh views with the committed ones. That whole target was
-not run again on the release commit (section 8).
+compares the fresh views with the committed ones. ``make signoff`` on
+commit ``5c3d9ce`` (this record and the README's release line only) in
+r24's build folder, 08:03 to 08:59 UTC, exited 0: the flow's stages were
+up to date (ORFS did nothing but copy the merged GDS again), the views
+were written again, sign-off ended ``SIGNOFF PASS mummichog_eq: 32
+passed; not applicable: frozen, levels`` (``rebuilt`` 11 of 11,
+``record`` 18 of 18, ``faults`` 12 of 12), and every own check passed.
+It was not run from an empty build folder on the release commit
+(section 8).
 
 To rebuild release 1.0: ``git checkout 40c980c`` and ``make signoff`` in
 a clean checkout with an empty build folder (the layout of r19; its
@@ -281,11 +288,11 @@ out (integration notes, section 2).
 * **Extra DRC decks.** ``signoff run --release`` leaves them out at this
   size. They ran once on r18e's GDS (release 1.0, section 7), not on
   r24's GDS nor on any layout with decap cells (about 3.6 h).
-* **make signoff on the release commit.** Not run again from an empty
-  build folder. On r24's own commit it failed ``rebuilt`` and
-  ``clocks`` only on the records of that commit, which the release
-  commit carries as r24 made them; its other checks and every own check
-  passed.
+* **make signoff from an empty build folder on the release commit.** Not
+  run (about 2 h 50 min). From an empty folder on r24's own commit it
+  failed ``rebuilt`` and ``clocks`` only on the records of that commit,
+  which the release commit carries as r24 made them; on the release
+  commit in r24's build folder it exited 0 (section 1).
 * **Memory test.** The SRAMs' BIST ports are tied off, so the memories
   have no test path inside the block (integration notes, section 9).
 * **Mutants.** Sign-off's mutant bars are met (28 of 30, 19 of 20); the

@@ -83,9 +83,12 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   size; on r18e's GDS, which equals r19's, all six ended with 0 markers).
 - The SRAMs have no test path inside the block: their BIST ports are
   tied off (integration notes, section 9).
-- `make signoff` has not been run again from an empty build folder on
-  the release commit; on r24's own commit it failed only `rebuilt` and
-  `clocks`, as the status above says.
+- `make signoff` has not been run from an empty build folder on the
+  release commit: on r24's own commit it failed only `rebuilt` and
+  `clocks`, as the status above says, and on the release commit in
+  r24's build folder (stages up to date; views, sign-off and own checks
+  run again) it exited 0 with SIGNOFF PASS (`runs/release_1_1.rst`,
+  section 1).
 
 ## Tools
 
