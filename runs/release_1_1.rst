@@ -9,8 +9,9 @@ Mummichog-EQ release 1.1
 1. What the release is
 ======================
 
-Release 1.1 is the commit of the repository that carries this record
-(``git log -1 -- runs/release_1_1.rst``). Its layout is run r24, and its
+Release 1.1 is commit ``2616141``, which first carried this record; the
+later commits change only this record and the README. Its layout is
+run r24, and its
 figures are r24's sign-off reading. It is the first revision of release
 1.0 (commit ``40c980c``, run r19): the RTL (frozen from ``73ef0fc``) and
 the outline of specification section 9 are unchanged, and the clock
@@ -40,7 +41,7 @@ To reproduce from a clean checkout, with the tools of the README:
 On the release commit this runs the same sign-off without ``--record``,
 so that ``record`` compares with ``runs/signoff.csv``, and ``rebuilt``
 compares the fresh views with the committed ones. ``make signoff`` on
-commit ``5c3d9ce`` (this record and the README's release line only) in
+commit ``5c3d9ce`` (the release commit and the README's line naming it) in
 r24's build folder, 08:03 to 08:59 UTC, exited 0: the flow's stages were
 up to date (ORFS did nothing but copy the merged GDS again), the views
 were written again, sign-off ended ``SIGNOFF PASS mummichog_eq: 32
