@@ -12,6 +12,7 @@
     "rtl/eq_centroid_store.sv",
     "rtl/eq_buffer_ctrl.sv",
     "rtl/eq_out_fifo.sv",
+    "rtl/eq_mbist.sv",
     "rtl/mummichog_eq.sv"
   ],
   "inc": [],

@@ -38,7 +38,18 @@ module eq_buffer_ctrl #(
   output logic [3:0]                 bwd_load_state,
   output logic [16*(BM_W+3)-1:0]     alpha_q,
   output logic [9:0]                 tag_q,
-  output logic                       idle
+  output logic                       idle,
+
+  input  logic                       test_run,
+  input  logic                       test_hold,
+  input  logic                       test_enable,
+  input  logic                       test_access,
+  input  logic                       test_write,
+  input  logic [8:0]                 test_address,
+  input  logic                       test_value,
+  input  logic                       test_checker,
+  input  logic                       test_masked,
+  output logic [5:0]                 test_fail
 );
 
   localparam int SM_W    = BM_W + 3;
@@ -207,63 +218,135 @@ module eq_buffer_ctrl #(
   assign read_enable[1] = read_issue && read_bank_q;
 
   eq_sram_512x64 u_bank_a0 (
-    .clk        (clk),
-    .enable     (w_enable_q[0] || read_enable[0]),
-    .write      (w_enable_q[0]),
-    .address    (w_enable_q[0] ? w_index_q : read_address),
-    .write_data (write_word[63:0]),
-    .write_mask (write_mask[63:0]),
-    .read_data  (read_data[0][0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (w_enable_q[0] || read_enable[0]),
+    .write        (w_enable_q[0]),
+    .address      (w_enable_q[0] ? w_index_q : read_address),
+    .write_data   (write_word[63:0]),
+    .write_mask   (write_mask[63:0]),
+    .read_data    (read_data[0][0]),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail[0])
   );
 
   eq_sram_512x64 u_bank_a1 (
-    .clk        (clk),
-    .enable     (w_enable_q[0] || read_enable[0]),
-    .write      (w_enable_q[0]),
-    .address    (w_enable_q[0] ? w_index_q : read_address),
-    .write_data (write_word[127:64]),
-    .write_mask (write_mask[127:64]),
-    .read_data  (read_data[0][1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (w_enable_q[0] || read_enable[0]),
+    .write        (w_enable_q[0]),
+    .address      (w_enable_q[0] ? w_index_q : read_address),
+    .write_data   (write_word[127:64]),
+    .write_mask   (write_mask[127:64]),
+    .read_data    (read_data[0][1]),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail[1])
   );
 
   eq_sram_512x64 u_bank_a2 (
-    .clk        (clk),
-    .enable     (w_enable_q[0] || read_enable[0]),
-    .write      (w_enable_q[0]),
-    .address    (w_enable_q[0] ? w_index_q : read_address),
-    .write_data (write_word[191:128]),
-    .write_mask (write_mask[191:128]),
-    .read_data  (read_data[0][2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (w_enable_q[0] || read_enable[0]),
+    .write        (w_enable_q[0]),
+    .address      (w_enable_q[0] ? w_index_q : read_address),
+    .write_data   (write_word[191:128]),
+    .write_mask   (write_mask[191:128]),
+    .read_data    (read_data[0][2]),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail[2])
   );
 
   eq_sram_512x64 u_bank_b0 (
-    .clk        (clk),
-    .enable     (w_enable_q[1] || read_enable[1]),
-    .write      (w_enable_q[1]),
-    .address    (w_enable_q[1] ? w_index_q : read_address),
-    .write_data (write_word[63:0]),
-    .write_mask (write_mask[63:0]),
-    .read_data  (read_data[1][0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (w_enable_q[1] || read_enable[1]),
+    .write        (w_enable_q[1]),
+    .address      (w_enable_q[1] ? w_index_q : read_address),
+    .write_data   (write_word[63:0]),
+    .write_mask   (write_mask[63:0]),
+    .read_data    (read_data[1][0]),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail[3])
   );
 
   eq_sram_512x64 u_bank_b1 (
-    .clk        (clk),
-    .enable     (w_enable_q[1] || read_enable[1]),
-    .write      (w_enable_q[1]),
-    .address    (w_enable_q[1] ? w_index_q : read_address),
-    .write_data (write_word[127:64]),
-    .write_mask (write_mask[127:64]),
-    .read_data  (read_data[1][1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (w_enable_q[1] || read_enable[1]),
+    .write        (w_enable_q[1]),
+    .address      (w_enable_q[1] ? w_index_q : read_address),
+    .write_data   (write_word[127:64]),
+    .write_mask   (write_mask[127:64]),
+    .read_data    (read_data[1][1]),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail[4])
   );
 
   eq_sram_512x64 u_bank_b2 (
-    .clk        (clk),
-    .enable     (w_enable_q[1] || read_enable[1]),
-    .write      (w_enable_q[1]),
-    .address    (w_enable_q[1] ? w_index_q : read_address),
-    .write_data (write_word[191:128]),
-    .write_mask (write_mask[191:128]),
-    .read_data  (read_data[1][2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (w_enable_q[1] || read_enable[1]),
+    .write        (w_enable_q[1]),
+    .address      (w_enable_q[1] ? w_index_q : read_address),
+    .write_data   (write_word[191:128]),
+    .write_mask   (write_mask[191:128]),
+    .read_data    (read_data[1][2]),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail[5])
   );
 
   // ---------------------------------------------------------------- read stage, edge 0
@@ -314,7 +397,7 @@ module eq_buffer_ctrl #(
 
       eq_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rv_bank_valid_q[b]),
+        .enable       (rv_bank_valid_q[b]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
       );
@@ -386,7 +469,7 @@ module eq_buffer_ctrl #(
 
   eq_clock_gate u_alpha_gate (
     .clk         (clk),
-    .enable      (cap_valid_q),
+    .enable       (cap_valid_q),
     .test_enable (scan_en),
     .gated_clk   (alpha_clk)
   );

@@ -5,6 +5,7 @@
 module eq_centroid_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [1:0]  ctrl_set,
 
@@ -20,7 +21,19 @@ module eq_centroid_store (
   output logic        load_en,
   output logic [3:0]  load_word,
   output logic [63:0] load_data,
-  output logic        set_ready
+  output logic        set_ready,
+  output logic        quiet,
+
+  input  logic        test_run,
+  input  logic        test_hold,
+  input  logic        test_enable,
+  input  logic        test_access,
+  input  logic        test_write,
+  input  logic [8:0]  test_address,
+  input  logic        test_value,
+  input  logic        test_checker,
+  input  logic        test_masked,
+  output logic        test_fail
 );
 
   localparam logic [3:0] LAST_WORD = 4'd11;
@@ -118,6 +131,9 @@ module eq_centroid_store (
                      ((!loading_q && !dirty_q && !set_changed) ||
                       (loading_q && !set_changed && (word_q == LAST_WORD)));
 
+  // Nothing loading, due or written, for the memory test's start
+  assign quiet = !loading_q && !dirty_q && !set_changed && !wr_valid;
+
   // ---------------------------------------------------------------- SRAM port
   logic        sram_enable;
   logic [5:0]  sram_address;
@@ -134,13 +150,25 @@ module eq_centroid_store (
   end
 
   eq_sram_64x64 u_sram (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (wr_valid),
-    .address    (sram_address),
-    .write_data ({4{wr_data}}),
-    .write_mask (sram_mask),
-    .read_data  (load_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (sram_enable),
+    .write        (wr_valid),
+    .address      (sram_address),
+    .write_data   ({4{wr_data}}),
+    .write_mask   (sram_mask),
+    .read_data    (load_data),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .fail_q       (test_fail)
   );
 
 endmodule

@@ -25,7 +25,10 @@ module mummichog_eq #(
   output logic [7:0]  scan_out,
   output logic        status_idle,
   output logic        status_cfg_error,
-  output logic        status_len_error
+  output logic        status_len_error,
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic        mbist_fail
 );
 
   localparam int SM_W          = BM_W + 3;
@@ -90,6 +93,20 @@ module mummichog_eq #(
   logic [64*BM_W-1:0] bwd_bm;
   logic               bwd_bm_valid;
   logic [16*SM_W-1:0] beta;
+
+  logic        test_close;
+  logic        test_quiet;
+  logic        store_quiet;
+  logic        test_run;
+  logic        test_hold;
+  logic        test_enable;
+  logic        test_access;
+  logic        test_write;
+  logic [8:0]  test_address;
+  logic        test_value;
+  logic        test_checker;
+  logic        test_masked;
+  logic [6:0]  test_fail;
 
   logic        llr_valid;
   logic [9:0]  llr_tag;
@@ -282,13 +299,22 @@ module mummichog_eq #(
     end
   end
 
+  // A memory test request closes the input once the last beat accepted
+  // has ended its packet, so a packet that has begun is taken whole.
+  logic packet_open_q;
+  logic packet_open_next;
+
+  assign packet_open_next = (ready_q && s_axis_tvalid) ? !s_axis_tlast : packet_open_q;
+
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      ready_q <= 1'b0;
-      go_q    <= 1'b0;
+      ready_q       <= 1'b0;
+      go_q          <= 1'b0;
+      packet_open_q <= 1'b0;
     end else begin
-      ready_q <= ready_next;
-      go_q    <= go_next;
+      ready_q       <= ready_next && (packet_open_next || !test_close);
+      go_q          <= go_next;
+      packet_open_q <= packet_open_next;
     end
   end
 
@@ -410,6 +436,7 @@ module mummichog_eq #(
   eq_centroid_store u_cstore (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .ctrl_set    (ctrl_set),
     .wr_valid    (cfg_wr_valid),
     .wr_address  (cfg_wr_address),
@@ -421,7 +448,18 @@ module mummichog_eq #(
     .load_en     (load_en),
     .load_word   (load_word),
     .load_data   (load_data),
-    .set_ready   (set_ready)
+    .set_ready   (set_ready),
+    .quiet       (store_quiet),
+    .test_run     (test_run),
+    .test_hold    (test_hold),
+    .test_enable  (test_enable),
+    .test_access  (test_access),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_masked  (test_masked),
+    .test_fail    (test_fail[6])
   );
 
   // ---------------------------------------------------------------- forward path
@@ -496,7 +534,17 @@ module mummichog_eq #(
     .bwd_load_state (bwd_load_state),
     .alpha_q        (bwd_alpha),
     .tag_q          (bwd_tag),
-    .idle           (buffer_idle)
+    .idle           (buffer_idle),
+    .test_run       (test_run),
+    .test_hold      (test_hold),
+    .test_enable    (test_enable),
+    .test_access    (test_access),
+    .test_write     (test_write),
+    .test_address   (test_address),
+    .test_value     (test_value),
+    .test_checker   (test_checker),
+    .test_masked    (test_masked),
+    .test_fail      (test_fail[5:0])
   );
 
   eq_bmu #(
@@ -587,5 +635,31 @@ module mummichog_eq #(
       status_idle <= !symbol_waiting && buffer_idle && output_drained;
     end
   end
+
+  // ---------------------------------------------------------------- memory test
+  // The run starts with the input closed and empty, every burst handed
+  // over and the centroid store at rest, so no functional access is left.
+  assign test_quiet = !ready_q && !in_valid_q && buffer_idle && output_drained && store_quiet;
+
+  eq_mbist u_mbist (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
+    .start     (mbist_start),
+    .quiet     (test_quiet),
+    .close     (test_close),
+    .run_q     (test_run),
+    .hold_q    (test_hold),
+    .enable_q  (test_enable),
+    .access_q  (test_access),
+    .write_q   (test_write),
+    .address_q (test_address),
+    .value_q   (test_value),
+    .checker_q (test_checker),
+    .masked_q  (test_masked),
+    .flags     (test_fail),
+    .done      (mbist_done),
+    .fail      (mbist_fail)
+  );
 
 endmodule
