@@ -413,3 +413,104 @@ failing case, the fix and the run that covers it.
        ``delaybuf_120_clk`` and ``delaybuf_124_clk`` removed,
        ``clkbuf_4_1_0_clk`` lifted, routed skew 0.862 ns with 0 pins
        beyond 0.50 ns
+
+5. Memory test findings
+=======================
+
+The findings below were raised against the plan of the memory test of
+release 2.0 before its RTL was written. They were worked from the
+requirements, the plan, the specification, constraints and RTL of release
+1.1, and the kit's SRAM datasheets, models and Liberty. Each is given with
+its failing case, the fix and the test or run that covers it. The
+memory-test runs of the testbench are planned and have not run yet. Until
+they have, the RTL was run in a directed simulation outside the testbench,
+with the kit's functional SRAM models, and its results are given where it
+covers a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - high
+     - A clean run compared reads in the capture registers beside the
+       macros. Those of ``u_buf`` are clock gated by the functional read
+       enable, which stays low in a run, and hold only the bits in use (28
+       of 64 on ``u_bank_a2`` and ``u_bank_b2`` at ``BM_W`` = 6), and the
+       64x64 macro has none. Good memories would have read stale data and
+       failed.
+     - Each collar compares all 64 bits of every read in registers of its
+       own, loaded on a registered BIST read strobe and reduced to eight
+       groups (specification, section 10.4).
+     - directed simulation: clean runs on all seven macros, ``mbist_fail``
+       low and ``mbist_done`` at S + 11,782; read bit 37 of ``u_bank_a2``
+       (not in use) held at 1, and read bit 2 of the centroid SRAM held at
+       0, each raised that macro's flag alone; planned: memory-test runs of
+       the testbench with every fault class on every macro
+   * - M2
+     - high
+     - After reset the centroid store loads set 0 (12 reads) while
+       ``status_idle`` is already high, and a centroid write starts a reload
+       in idle. A run started then would switch ``A_BIST_EN`` while the
+       functional port reads, which the kit's datasheet forbids one cycle
+       before and after. A reset in a run dropped it the same way.
+     - The run waits for the store to be quiet. The wrapper holds
+       ``A_MEN`` low from its registered hold to the end of the run and in
+       reset, and ``A_BIST_EN`` changes only with both ports idle at the
+       edges before and after (specification, sections 10.3 and 10.7).
+     - directed simulation: a request held through reset started its run 13
+       edges after the release, after the load of set 0; a request during a
+       packet that wrote set 0 started after the reload; a reset in a run
+       ended it and the held request ran again; no access on any macro met
+       one of 161 changes of ``A_BIST_EN``; planned: the same cases in the
+       testbench, with an assertion of the rule on every macro
+   * - M3
+     - high
+     - The flow's SRAM clock steps took only ``A_CLK`` off the tree and gave
+       it an early branch, so ``A_BIST_CLK`` would stay a tree sink about
+       1.65 ns later. The kit's model clocks the macro from ``A_BIST_CLK``
+       in a run while its Liberty times ``A_DOUT`` from ``A_CLK`` only, so
+       static timing would pass a BIST read that fails, and about 980 BIST
+       inputs would need hold repair.
+     - Both clock pins of each macro share one net and one early branch
+       through the flow (specification, sections 2.1 and 10.7), and the
+       routed check's SRAM clock item judges both pins.
+     - planned, not run: the routed check's SRAM clock item over both pins
+       of all seven macros on the first routed run of this release, with a
+       planted fault that puts one macro's ``A_BIST_CLK`` on a leaf net of
+       the register tree; hold cells on the BIST inputs counted
+   * - M4
+     - high
+     - A request after symbol k < N-1 of a burst held ``s_axis_tready`` low
+       mid-burst. The bank never completed, ``status_idle`` never rose and
+       the run never started, and a configuration packet cut off this way
+       was parsed from its middle after reset.
+     - A request closes the input only when no packet is open, so the
+       packet in progress is taken whole. The run starts once every LLR
+       has been handed over and the store is quiet (specification, section
+       10.3).
+     - directed simulation: requests after symbol 3 of an 8-symbol burst
+       (8 symbols taken, 8 LLRs handed over before the run), during a
+       4-beat configuration packet (4 beats taken) and under 200 cycles of
+       output backpressure; each run passed, and the LLR values were not
+       compared; planned: the same cases in the testbench, every LLR
+       compared with the model
+   * - M5
+     - medium
+     - The plan put the three ports under the north rule alone. The
+       ``func`` constraints name their ports by group, so ``mbist_start``
+       had no input delay and the outputs no output delay or load, and the
+       constraint check fails on the missing delays.
+     - The ports join the north input and output groups and the load list
+       of the ``func`` constraints.
+     - constraint check (``flow/check_constraints.tcl``) on the netlist of
+       the r25 synthesis: with release 1.1's ``func`` constraints it fails
+       (1 input port without input delay, 2 output ports without output
+       delay, 3 unconstrained endpoints), with the ports in the north
+       groups it passes in both modes; planned: sign-off's constraint items
+       in both modes

@@ -17,29 +17,33 @@ produces the LLRs is defined in the Mummichog-EQ specification, section 5.
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``,
 which is asserted asynchronously. The table below lists every port.
 
-=====================  =====  =====  ==============================================
-Port                   Dir    Width  Function
-=====================  =====  =====  ==============================================
-``clk``                in     1      clock, 115 MHz in functional mode
-``rst_n``              in     1      reset, active low
-``s_axis_tdata``       in     16     burst sample or configuration word
-``s_axis_tvalid``      in     1      input beat valid
-``s_axis_tready``      out    1      input beat accepted
-``s_axis_tlast``       in     1      last beat of a packet
-``s_axis_tuser``       in     1      packet type, sampled on the first beat
-``m_axis_tdata``       out    12     LLR pair of one symbol
-``m_axis_tuser``       out    9      symbol index within the burst
-``m_axis_tvalid``      out    1      output beat valid
-``m_axis_tready``      in     1      output beat accepted
-``m_axis_tlast``       out    1      last LLR of a burst (symbol 0)
-``scan_en``            in     1      scan shift enable, 0 in functional mode
-``test_mode``          in     1      test mode, 0 in functional mode
-``scan_in``            in     8      scan chain inputs
-``scan_out``           out    8      scan chain outputs
-``status_idle``        out    1      no burst in the block
-``status_cfg_error``   out    1      sticky configuration error
-``status_len_error``   out    1      sticky burst length error
-=====================  =====  =====  ==============================================
+=====================  =====  =====  =====  ==============================================
+Port                   Dir    Width  Edge   Function
+=====================  =====  =====  =====  ==============================================
+``clk``                in     1      north  clock, 115 MHz in functional mode
+``rst_n``              in     1      north  reset, active low
+``s_axis_tdata``       in     16     west   burst sample or configuration word
+``s_axis_tvalid``      in     1      west   input beat valid
+``s_axis_tready``      out    1      west   input beat accepted
+``s_axis_tlast``       in     1      west   last beat of a packet
+``s_axis_tuser``       in     1      west   packet type, sampled on the first beat
+``m_axis_tdata``       out    12     east   LLR pair of one symbol
+``m_axis_tuser``       out    9      east   symbol index within the burst
+``m_axis_tvalid``      out    1      east   output beat valid
+``m_axis_tready``      in     1      east   output beat accepted
+``m_axis_tlast``       out    1      east   last LLR of a burst (symbol 0)
+``scan_en``            in     1      north  scan shift enable, 0 in functional mode
+``test_mode``          in     1      north  test mode, 0 in functional mode
+``scan_in``            in     8      north  scan chain inputs
+``scan_out``           out    8      north  scan chain outputs
+``status_idle``        out    1      north  no burst in the block
+``status_cfg_error``   out    1      north  sticky configuration error
+``status_len_error``   out    1      north  sticky burst length error
+``mbist_start``        in     1      north  memory test request, level
+``mbist_done``         out    1      north  memory test run ended
+``mbist_fail``         out    1      north  memory test found a fault, with
+                                            ``mbist_done``
+=====================  =====  =====  =====  ==============================================
 
 Both streams follow the AXI4-Stream handshake: a beat moves in a cycle in
 which ``tvalid`` and ``tready`` are both high at the rising edge of ``clk``.
@@ -167,7 +171,7 @@ The 64x64 centroid SRAM holds four sets of 64 centroids. Address bits 7:6
 select the set and bits 5:0 select a 16-bit lane (0 to 47) of the set's
 768-bit vector. Lane l holds bits 16l+15 down to 16l. The layout of the vector
 is given in the specification, section 5.1. Centroid contents are undefined
-after power-up and are kept through a reset.
+after power-up and after a memory test run, and are kept through a reset.
 
 4. Output stream
 ================
@@ -207,11 +211,13 @@ Output                  High when
 6.1 Input
 ---------
 
-``s_axis_tready`` is low during reset and for a few cycles after it. After
-that, configuration beats are accepted at one per cycle. Burst symbols after
-the first are accepted at one per cycle, except while filler symbols of an
-early end are made. The first symbol of a burst is held off (the block may
-take the first symbol and hold the second) until all of the following hold:
+``s_axis_tready`` is low during reset and for a few cycles after it, and
+while a memory test is requested, from the end of the packet in progress
+(section 8). Otherwise configuration beats are accepted at one per cycle.
+Burst symbols after the first are accepted at one per cycle, except while
+filler symbols of an early end are made. The first symbol of a burst is held
+off (the block may take the first symbol and hold the second) until all of
+the following hold:
 
 1. The forward branch-metric unit holds the current centroid set, loaded after
    the last selection change and the last write into that set.
@@ -268,6 +274,11 @@ flight                                 CTRL and KNOWN values
 both banks full                        first symbol held off until a bank is
                                        free
 output stall                           backward pass stops; no beat is lost
+memory test request during a packet    the packet is taken whole, then the
+                                       input stays closed (section 8)
+memory test request with LLRs still    the run waits until every LLR has been
+to leave or a centroid load or write   handed over and the centroid store is
+pending                                at rest
 =====================================  =========================================
 
 7. Reset
@@ -278,7 +289,8 @@ second rising edge of ``clk`` after ``rst_n`` rises. The minimum reset pulse
 is 2 clock cycles. Reset clears every burst in flight, the output stream,
 both banks, the status flags, and the CTRL and KNOWN registers. It does not
 clear the centroid SRAM. During reset ``s_axis_tready`` and
-``m_axis_tvalid`` are low, so no port takes or gives a beat.
+``m_axis_tvalid`` are low, so no port takes or gives a beat. Reset also ends
+a memory test run and clears ``mbist_done`` and ``mbist_fail``.
 
 After reset the forward branch-metric unit loads set 0. A burst that is sent
 before set 0 has been written gets undefined LLRs. A write into set 0 after
@@ -287,3 +299,62 @@ written centroids.
 
 In ``test_mode`` the reset synchronizer is bypassed and ``rst_n`` drives the
 reset of every register directly.
+
+8. Memory test
+==============
+
+The memory test checks the block's seven SRAMs at speed (specification,
+section 10.2). It is requested on ``mbist_start`` and reports on
+``mbist_done`` and ``mbist_fail``, which are registered.
+
+======================  ======================================================
+Output                  High when
+======================  ======================================================
+``mbist_done``          a run has ended, until the edge after the one that
+                        samples ``mbist_start`` low
+``mbist_fail``          ``mbist_done`` is high and any SRAM failed
+======================  ======================================================
+
+8.1 Running the test
+--------------------
+
+A run from the chip takes the following steps.
+
+1. Raise ``mbist_start`` and hold it high. The block takes the packet in
+   progress whole and then holds ``s_axis_tready`` low, so later beats wait.
+2. Wait for ``mbist_done``. The run starts once every accepted burst's LLRs
+   have been handed over and no centroid load or write is pending, so
+   ``m_axis_tready`` must let the output drain. The run takes 11,782 cycles
+   (102.50 us at 115 MHz). In an idle block ``mbist_done`` rises 11,784
+   cycles after the first edge that samples ``mbist_start`` high.
+3. Read ``mbist_fail`` while ``mbist_done`` is high. 0 means that all seven
+   SRAMs passed, and 1 that at least one failed. A scan unload of the fail
+   flags names the failing SRAM (specification, section 10.2). The unload
+   must come before the reset of step 5, which clears the flags.
+4. Drop ``mbist_start``. ``mbist_done`` and ``mbist_fail`` fall at the edge
+   after the one that samples it low, and the input reopens one cycle later.
+5. Reset the block (section 7), then write CTRL, KNOWN and every centroid
+   set in use before sending bursts. The contents of every SRAM are
+   undefined after a run. ``mbist_start`` must be low when the reset ends,
+   or a new run starts.
+
+8.2 Other cases
+---------------
+
+The table gives the outcome when a run is cut short or its request changes.
+
+======================================  ========================================
+Case                                    Outcome
+======================================  ========================================
+``mbist_start`` falls before the run    The request is withdrawn, nothing is
+starts                                  tested and ``mbist_done`` stays low. The
+                                        input reopens two cycles after the edge
+                                        that samples ``mbist_start`` low.
+``mbist_start`` falls during a run      The run completes, and ``mbist_done``
+                                        and ``mbist_fail`` are high for one
+                                        cycle.
+reset during a run                      The run ends without a result. With
+                                        ``mbist_start`` still high, a new run
+                                        starts once the block is quiet after
+                                        the reset.
+======================================  ========================================

@@ -21,19 +21,24 @@ The block is one flat hard macro, ``mummichog_eq``, on IHP SG13G2, closed at
 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C). Ports, packets and
 registers are given in the Mummichog-EQ interface document.
 
+A memory built-in self-test checks the seven SRAMs at speed when it is
+requested (section 10.2).
+
 2. Clock, reset and modes
 =========================
 
 The block has one clock, ``clk``. The modes below are defined.
 
-==========  ===========  =============  ==========  ===========================
+==========  ===========  =============  ==========  =============================
 Mode        ``scan_en``  ``test_mode``  Period      Use
-==========  ===========  =============  ==========  ===========================
-``func``    0            0              8.70 ns     normal operation
+==========  ===========  =============  ==========  =============================
+``func``    0            0              8.70 ns     normal operation, memory test
 ``shift``   1            1              40.0 ns     scan shift at 25 MHz
-==========  ===========  =============  ==========  ===========================
+==========  ===========  =============  ==========  =============================
 
-Setup uncertainty is 260 ps and hold uncertainty 50 ps in both modes.
+Setup uncertainty is 260 ps and hold uncertainty 50 ps in both modes. The
+memory test (section 10.2) runs in ``func`` mode on ``clk`` and adds no mode
+or clock.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop reset
 synchronizer (``eq_reset_sync``). In ``test_mode`` the synchronizer is
@@ -73,9 +78,10 @@ the mean and stays within 0.40 ns before the mean afterwards, and a net
 never takes more than 8 loads. The changed nets are routed again with the
 ECO's repairs.
 
-The SRAM clock pins are not on that tree. Each SRAM has a branch of its own
-from a buffer beside the ``clk`` pin, a chain of buffers spread evenly
-along the way to its clock pin and sized in length so that the SRAM clock
+The SRAM clock pins are not on that tree. In each SRAM, ``A_CLK`` and
+``A_BIST_CLK`` share one net (section 10.7). That net has a branch of its
+own from a buffer beside the ``clk`` pin, a chain of buffers spread evenly
+along the way to the macro and sized in length so that the SRAM clock
 arrives 0.80 ns ahead of the mean clock arrival of the registers that
 launch into the SRAM and capture its read data (slow corner, placement
 parasitics).
@@ -324,7 +330,8 @@ of section 8.3 allows.
 ----------
 
 The block holds seven SRAM macros of the kit. Each sits behind a wrapper that
-ties ``A_DLY`` to 1 and the BIST inputs to 0.
+ties ``A_DLY`` to 1 and holds the macro's memory test collar, which drives the
+BIST inputs (section 10.2).
 
 =======================================  ===================================  ==================================
 Instance                                 Macro                                Use
@@ -482,7 +489,7 @@ core edge. It holds no rows, cells, or Metal1 to Metal5 shapes. Only TopMetal1
 crosses it.
 
 Sample and configuration ports are on the west edge, LLR ports on the east
-edge, and clock, reset, scan and status ports on the north edge.
+edge, and clock, reset, scan, memory test and status ports on the north edge.
 
 Each gate that an input port drives has an antenna diode
 (``sg13g2_antennanp``) beside it on the port's net. The block's abstract
@@ -532,10 +539,225 @@ placed in a band and logic behind a macro were again joined over the macro
 10. Scan and test
 =================
 
+10.1 Scan
+---------
+
 Every register except the two reset synchronizer stages is a scan register,
-in 8 chains stitched by location and balanced to within one register. Clock
-gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. The SRAMs are
-not in the chains.
+in 8 chains stitched by location and balanced to within one register. This
+includes the registers of the memory test. Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``. The SRAMs are not in
+the chains. While ``scan_en`` is high it holds the functional and BIST memory
+enables (``A_MEN`` and ``A_BIST_MEN``) of every SRAM low, so neither port of a
+macro is accessed while the chains shift.
+
+10.2 Memory test
+----------------
+
+The memory built-in self-test (MBIST) tests the seven SRAMs at speed on
+``clk`` through each macro's BIST port. A sequencer (``eq_mbist``, instance
+``u_mbist``) issues one March operation per cycle and broadcasts it to a
+collar in every SRAM wrapper. The collar registers the broadcast beside its
+macro, forms the 64 data and 64 mask bits, compares every read in full with
+the expected word and sets a sticky fail flag on a mismatch. The seven macros
+run the same sequence in parallel.
+
+The memory test has three ports on the north edge.
+
+=================  =====  =====  ==============================================
+Port               Dir    Width  Function
+=================  =====  =====  ==============================================
+``mbist_start``    in     1      level request, a run is requested while high
+``mbist_done``     out    1      high from the end of a run until the edge
+                                 after ``mbist_start`` is sampled low
+``mbist_fail``     out    1      with ``mbist_done``, the OR of the seven fail
+                                 flags; low otherwise
+=================  =====  =====  ==============================================
+
+The fail flags are the registers ``fail_q`` of the wrappers, one for each
+macro, as listed below. They are scan registers, and the scan map of the
+hand-off views gives each flag's chain and position, so that a scan unload
+after a run names the failing macro.
+
+==============================  ==============================
+Flag                            Macro
+==============================  ==============================
+``u_buf.u_bank_a0.fail_q``      ``u_buf.u_bank_a0.u_macro``
+``u_buf.u_bank_a1.fail_q``      ``u_buf.u_bank_a1.u_macro``
+``u_buf.u_bank_a2.fail_q``      ``u_buf.u_bank_a2.u_macro``
+``u_buf.u_bank_b0.fail_q``      ``u_buf.u_bank_b0.u_macro``
+``u_buf.u_bank_b1.fail_q``      ``u_buf.u_bank_b1.u_macro``
+``u_buf.u_bank_b2.fail_q``      ``u_buf.u_bank_b2.u_macro``
+``u_cstore.u_sram.fail_q``      ``u_cstore.u_sram.u_macro``
+==============================  ==============================
+
+The sequencer's registers are clocked through a clock gate of their own
+(``u_mbist.u_gate``), which is on while a request is registered or the
+sequencer is not idle. Each collar's registers are clocked through their own
+gate (``u_bist_gate``), which is on during a run. Once ``mbist_start`` is
+low and the sequencer is idle, both gates are off, and of the memory test's
+registers only the one that samples ``mbist_start`` is clocked.
+
+10.3 Request and start
+----------------------
+
+``mbist_start`` is sampled at every edge. Edge P is the edge at which it is
+first sampled high. From edge P+1, ``s_axis_tready`` is loaded low at every
+edge after which no packet is open. A packet is open from the edge that takes
+its first beat until the edge that takes its beat with ``s_axis_tlast``. The
+last packet accepted is therefore taken whole, including a first symbol that
+waits in the input register, and a beat offered later waits until the
+request ends.
+
+The sequencer waits from edge P+1. The run starts at edge S, the first edge
+before which the block is quiet, which is when all of the following hold:
+
+1. ``s_axis_tready`` is low and the input register is empty.
+2. Both banks are free, and no LLR is left in the combiner.
+3. The output FIFO and the output register are empty, so every LLR has been
+   handed over.
+4. The centroid store has no load in progress or due, no change of the set
+   selection pending, and no write in that cycle.
+
+In an idle block with no traffic, S = P + 2. A packet in progress, LLRs still
+to leave and a pending set load all delay the run, so output backpressure
+delays it but never cuts a burst. Once edge S has passed, the run always
+completes. If ``mbist_start`` falls before S, the request is withdrawn and no
+run starts. The sequencer is idle again at the edge after the one that
+samples ``mbist_start`` low, and ``s_axis_tready`` can rise one edge later.
+
+10.4 March sequence
+-------------------
+
+A run applies 15 March elements to words 0 to 511, one operation per cycle,
+11,776 operations in all. Elements 0 to 5 are March C- on a solid
+background, elements 6 to 11 repeat them on a checkerboard, and elements 12
+to 14 test the bit mask. An up element runs from word 0 to word 511 and a
+down element from word 511 to word 0. In the table, w0 writes the
+background and w1 its inverse, and r0 and r1 read and expect them.
+
+=========  =====  ===============================  ============  ==========
+Element    Order  Operations per word              Background    Operations
+=========  =====  ===============================  ============  ==========
+0          up     w0                               solid         512
+1          up     r0, w1                           solid         1,024
+2          up     r1, w0                           solid         1,024
+3          down   r0, w1                           solid         1,024
+4          down   r1, w0                           solid         1,024
+5          up     r0                               solid         512
+6 to 11    same   as elements 0 to 5               checkerboard  5,120
+12         up     w1 with the full mask            solid         512
+13         up     w0 through the alternating mask  solid         512
+14         up     r1                               checkerboard  512
+=========  =====  ===============================  ============  ==========
+
+Data and expected words follow one rule. Bit i of word a is
+``v ^ (c & (i[0] ^ a[0]))``, where v is 0 for w0 and r0 and 1 for w1 and r1,
+and c is 1 on the checkerboard. On the checkerboard, w0 therefore gives bit i
+of word a the parity of i + a. The mask is all ones except in element 13,
+where mask bit i of word a is ``i[0] ^ a[0]``. Element 13 clears those bits
+of element 12's all-ones words, and element 14 expects exactly the word that
+this leaves, ``~(i[0] ^ a[0])``.
+
+The 64x64 macro receives the same operations and is accessed only where
+address bits 8:6 are zero, at words 0 to 63. Each of its elements is then a
+complete March element in the same order, and it takes 1,472 of the 11,776
+operations.
+
+Each collar registers a read strobe at the edge of the read, compares the 64
+bits of the read data with the expected word in eight groups of eight bits at
+the next edge, and ORs the groups into its fail flag at the edge after that.
+The flag is cleared at the first edge of a run (S+1) and keeps every mismatch
+until the run ends.
+
+10.5 Run timing
+---------------
+
+The collar registers each broadcast one edge after the sequencer, and the
+macro makes the access at the next edge. The table gives the run's events
+for a request into an idle block with no traffic. The edges were measured in
+a directed simulation of the RTL with the kit's functional SRAM models.
+
+====================  ==========================================================
+Edge                  Event
+====================  ==========================================================
+P                     ``mbist_start`` first sampled high
+P+1                   ``s_axis_tready`` low, sequencer waiting
+S = P+2               run starts, sequencer run and hold set
+S+1                   collar hold set, functional ``A_MEN`` held low
+S+2                   ``A_BIST_EN`` high
+S+3                   first operation in the collar registers
+S+4 to S+11,779       11,776 operations at the macros, one per edge
+S+11,780              ``A_BIST_EN`` low, last read compared
+S+11,781              collar hold released, fail flags final, last collar edge
+S+11,782              ``mbist_done`` high, ``mbist_fail`` valid
+====================  ==========================================================
+
+``mbist_done`` rises at edge S + 11,782, 102.50 us after S at 8.70 ns. For a
+request into an idle block with no traffic it rises at edge P + 11,784,
+102.52 us after P. The count from S was the same in each of the eleven runs
+of the directed simulation, which included requests made during a burst,
+during a configuration packet, under output backpressure and through a
+reset.
+
+10.6 Results
+------------
+
+``mbist_done`` and ``mbist_fail`` are registers. While ``mbist_start`` stays
+high after a run, ``mbist_done`` stays high and ``mbist_fail`` holds the OR of
+the seven fail flags, 0 when every macro passed and 1 when any failed. At
+the edge after the one that samples ``mbist_start`` low, both fall and the
+sequencer is idle again, and ``s_axis_tready`` can rise one edge later. If
+``mbist_start`` falls during a run, the run completes, ``mbist_done`` and
+``mbist_fail`` are high for the one cycle after edge S + 11,782, and
+``s_axis_tready`` can rise at edge S + 11,784.
+
+Each fail flag keeps its value after the run until the first edge of the
+next run or a reset. A reset clears the flags, so they must be unloaded by
+scan before the reset that follows a run.
+
+10.7 Macro ports in a run
+-------------------------
+
+Each macro has a functional port and a BIST port, and ``A_BIST_EN`` selects
+between them. The pin has no timing arc in the kit's Liberty, and the kit's
+datasheet allows no access on either port one cycle before or after it
+changes. ``A_BIST_EN`` is therefore driven by a collar register that changes
+only with both ports idle at the edges before and after its change (S+2 and
+S+3 when it rises, S+11,780 and S+11,781 when it falls).
+
+The functional ``A_MEN`` of every macro is held low from the collar's
+registered hold (edge S+1) until the hold is released (edge S+11,781), and
+while reset is asserted. ``A_BIST_MEN`` is the collar's access register,
+held low by ``scan_en``. In the directed simulation no access on any of the
+seven macros fell on the edge of a change of ``A_BIST_EN`` or the edge after
+it (161 changes), and no functional ``A_MEN`` was high during a run.
+
+In each wrapper ``A_BIST_CLK`` is on the same net as ``A_CLK``, and both pins
+are on the macro's early branch (section 2.1). The kit's model clocks the
+macro from ``A_BIST_CLK`` while ``A_BIST_EN`` is high, but its Liberty times
+``A_DOUT`` from ``A_CLK`` only and the BIST inputs from ``A_BIST_CLK``. With
+one net and one arrival at both pins, static timing judges every BIST write
+and read against the edge that clocks the macro.
+
+The test runs in ``func`` mode. The ``func`` constraints time every memory
+test path at 8.70 ns with their uncertainty and OCV, and no exception removes
+any of them. The three ports are in the north port groups of the ``func``
+constraints.
+
+10.8 Reset and memory contents
+------------------------------
+
+A reset ends a run. The sequencer's control registers and the collars'
+control, compare and fail registers are cleared with it, and both ports of
+every macro are idle while it is asserted.
+If ``mbist_start`` is still high after the reset, a new run starts once the
+block is quiet, which after a reset is when the centroid store has loaded
+set 0. In the directed simulation that run started 13 edges after the edge
+that released the reset.
+
+After a run the contents of all seven SRAMs are undefined. Before bursts are
+sent, the block must be reset, and its centroid sets written again, together
+with CTRL and KNOWN, which the reset clears.
 
 11. Size
 ========
@@ -569,3 +791,36 @@ and 12,853 cells (branch-metric units), 7,318 and 7,457 (ACS arrays), 9,981
 (combiner), 1,223 (buffer controller), 1,176 (output FIFO), 313
 (configuration parser), 107 (centroid store) and 652 (glue), 53,973 in
 all, without the buffers that the floorplan step removes.
+
+Release 2.0 adds the memory test. Its size is taken from this release's
+first synthesis, run r25 (flat, ``BM_W`` = 6), which the table compares with
+the synthesis of release 1.1 (run r24). The placed size follows from this
+release's first placement.
+
+===================================  ==============  ==============
+Quantity after synthesis             r24             r25
+===================================  ==============  ==============
+cells, without the 7 SRAMs           92,662          94,924
+buffers (``sg13g2_buf_*``)           47,915          49,233
+other cells                          44,747          45,691
+flops                                4,949           5,190
+clock gates                          57              65
+area with the SRAMs                  2,191,206 um2   2,189,659 um2
+===================================  ==============  ==============
+
+The 241 added flops are the sequencer's 40, 29 in each bank collar, 26 in
+the centroid collar and the register that tracks an open input packet. The 8
+added clock gates are the sequencer's and the collars'. The flat counts also
+move with the buffering of the rest of the block, so the difference between
+the two runs is not the memory test's size alone. Synthesized with the
+hierarchy kept (``make synth-units`` on the same RTL), the memory test's
+units count as follows, each with its clock gate.
+
+=================================  ========  ========
+Unit                               Cells     Flops
+=================================  ========  ========
+``u_mbist``                        275       40
+collar of each 512x64 wrapper (6)  227       29
+collar of the 64x64 wrapper        226       26
+**total**                          1,863     240
+=================================  ========  ========
