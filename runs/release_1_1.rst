@@ -191,7 +191,7 @@ README's table):
      - r24
    * - DRC, LVS
      - clean
-     - DRC 0 markers on the kit's main decks, LVS 11 of 11, decap cells included
+     - DRC 0 markers on the kit's main and extra decks, LVS 11 of 11, decap cells included
      - r24, signoff
    * - IR drop, power
      - 3%
@@ -287,8 +287,8 @@ out (integration notes, section 2).
   56,227 routed at BM_W = 6, the smallest width that the specification
   allows (``runs/r01_first_synthesis.rst``).
 * **Extra DRC decks.** ``signoff run --release`` leaves them out at this
-  size. They ran once on r18e's GDS (release 1.0, section 7), not on
-  r24's GDS nor on any layout with decap cells (about 3.6 h).
+  size. After the release they were run on r24's GDS with ``make drc-extra``
+  (section 9): 0 markers.
 * **make signoff from an empty build folder on the release commit.** Not
   run (about 2 h 50 min). From an empty folder on r24's own commit it
   failed ``rebuilt`` and ``clocks`` only on the records of that commit,
@@ -303,3 +303,22 @@ out (integration notes, section 2).
   and the 141 gate copies switch with the clock.
 * **Band margin.** The latest register lies 0.404 ns after the mean and
   the earliest 0.455 ns before it; the trim acts only on the late side.
+
+9. Extra DRC decks after the release
+====================================
+
+``make drc-extra`` was run on r24's GDS (``6_final.gds``, sha256 starting
+``dc66ecfd113cb588``, decap cells included) after the release, with
+sign-off 1.6d and ``-j 8``. It ran the kit's main decks and its six extra
+decks, 862 KLayout rules in all, in 3,854 s, and found no marker. The two
+SRAM macros are black boxes to the decks, and density is not checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3854 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Each of the nine marker databases (front, back, wells and extra0 to
+extra5) holds no item. No cause is therefore carried into the next
+release's layout.

@@ -65,7 +65,7 @@ measured so far, with the run that produced it.
 | Layers | Metal2-5 signals, no TopMetal2 | as required | r24, own routed check |
 | Global-route overflow | 0 | 0 | r24 |
 | Detailed-route violations | 0 | 0 (after the flow's antenna rounds, the ECO's route and the decap pass) | r24 |
-| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11 (extra decks not run on r24 or any layout with decap; r19: 0 markers) | r24, signoff |
+| DRC, LVS | clean | DRC 0 markers on the kit's main decks, LVS 11 of 11; 0 markers on the six extra decks (`make drc-extra` on r24's GDS, after the release) | r24, signoff |
 | IR drop, power | 3% | 0.211% worst rail, 96.2 mW (decap leakage 0.08 mW) | r24, signoff |
 | Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes, both netlists equal to the database (160,047 and 56,234 instances) | r24, `make check-views` |
 | Coverage | 90% lines and branches | 100% / 100% | `make function` |
@@ -78,9 +78,6 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 - The planned size of about 32,000 cells is not met (56,227 routed at
   BM_W = 6, the smallest allowed width).
-- The kit's extra DRC decks have not run on r24's GDS, nor on any layout
-  with decap cells (`signoff run --release` leaves them out at this
-  size; on r18e's GDS, which equals r19's, all six ended with 0 markers).
 - The SRAMs have no test path inside the block: their BIST ports are
   tied off (integration notes, section 9).
 - `make signoff` has not been run from an empty build folder on the
