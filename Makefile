@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay scan-shift reset-xcheck clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay scan-shift reset-xcheck mbist-netlist clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -144,6 +144,10 @@ scan-shift:
 reset-xcheck:
 	bash flow/netlist_sim.sh reset $(FINAL_NETLIST)
 
+# Memory test on the final netlist, fail flags unloaded through the chains
+mbist-netlist:
+	bash flow/netlist_sim.sh mbist $(FINAL_NETLIST) $(RESULTS)/scan_chains.tsv
+
 early:
 	signoff run signoff/mummichog_eq.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
@@ -181,6 +185,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory mbist-netlist || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \

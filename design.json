@@ -20,7 +20,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "mummichog_eq_tb",
-    "files": ["tb/mummichog_eq_tb.sv"],
+    "files": ["tb/mbist_fault_pkg.sv", "tb/mummichog_eq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -28,15 +28,15 @@
       "+test=workload",
       "+test=short_bursts",
       "+test=long_short",
-      "+test=centroid_writes",
-      "+test=config_changes",
+      "+test=config_changes +then=centroid_writes",
       "+test=errors",
       "+test=backpressure",
       "+test=late_select",
       "+test=copy_pending",
-      "+test=known_pinning",
+      "+test=known_pinning +then=reset_random",
       "+test=reset_mid",
-      "+test=reset_random"
+      "+test=mbist",
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/spec.rst",

@@ -248,6 +248,10 @@ class Block:
         self.output = []
         self.reset()
 
+    def memory_test(self):
+        """A memory test run leaves every SRAM word undefined."""
+        self.sram = [[None] * LANES for _ in range(SETS)]
+
     def reset(self):
         self.ctrl = CTRL_RESET
         self.known = KNOWN_RESET
@@ -382,3 +386,58 @@ def ctrl_value(length, shift=0, centroid_set=0):
 
 def known_value(head0, head1, tail0, tail1):
     return (head0 & 3) | ((head1 & 3) << 2) | ((tail0 & 3) << 4) | ((tail1 & 3) << 6)
+
+
+# ----------------------------------------------------------------------
+# Memory test
+# ----------------------------------------------------------------------
+
+MBIST_WORDS = 512
+MBIST_START_EDGES = 2
+MBIST_END_EDGES = 6
+
+
+def march_operations():
+    """(address, write, value, checker, masked) of every March operation."""
+    operations = []
+    for checker in (False, True):
+        elements = [
+            (range(MBIST_WORDS), [(True, 0)]),
+            (range(MBIST_WORDS), [(False, 0), (True, 1)]),
+            (range(MBIST_WORDS), [(False, 1), (True, 0)]),
+            (range(MBIST_WORDS - 1, -1, -1), [(False, 0), (True, 1)]),
+            (range(MBIST_WORDS - 1, -1, -1), [(False, 1), (True, 0)]),
+            (range(MBIST_WORDS), [(False, 0)]),
+        ]
+        for addresses, steps in elements:
+            for address in addresses:
+                for write, value in steps:
+                    operations.append((address, write, value, checker, False))
+    for address in range(MBIST_WORDS):
+        operations.append((address, True, 1, False, False))
+    for address in range(MBIST_WORDS):
+        operations.append((address, True, 0, False, True))
+    for address in range(MBIST_WORDS):
+        operations.append((address, False, 1, True, False))
+    return operations
+
+
+def march_data(value, checker, address):
+    """Bit i of word a is value ^ (checker & (i[0] ^ a[0]))."""
+    word = 0
+    for bit in range(64):
+        word |= (value ^ (checker & ((bit ^ address) & 1))) << bit
+    return word
+
+
+def march_mask(masked, address):
+    """Mask of the masked element: bit i of word a enabled when i[0] ^ a[0]."""
+    if not masked:
+        return (1 << 64) - 1
+    return march_data(0, 1, address)
+
+
+def mbist_cycles():
+    """Edges from the one that first samples mbist_start high, in an idle
+    block, to the one after which mbist_done rises."""
+    return MBIST_START_EDGES + len(march_operations()) + MBIST_END_EDGES

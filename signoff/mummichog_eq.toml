@@ -27,9 +27,11 @@ extra_rules = false
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/eq_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/eq_sram_models.sv"]
 
 # ---------------------------------------------------------------- macro pins
 # The kit's SRAM views give A_DOUT a load limit of 6.4e-14 pF, which no

@@ -19,6 +19,7 @@ module mummichog_eq_tb;
   localparam int CYCLE_LIMIT    = 400000;
   localparam int SETTLE_CYCLES  = 64;
   localparam int MAX_MESSAGES   = 40;
+  localparam int MBIST_WATCHDOG = 16384;
 
   localparam logic [3:0] OP_BEAT        = 4'd0;
   localparam logic [3:0] OP_IDLE        = 4'd1;
@@ -28,6 +29,9 @@ module mummichog_eq_tb;
   localparam logic [3:0] OP_SEGMENT     = 4'd6;
   localparam logic [3:0] OP_STALL_CHECK = 4'd7;
   localparam logic [3:0] OP_STALL_BOUND = 4'd8;
+  localparam logic [3:0] OP_MBIST       = 4'd9;
+  localparam logic [3:0] OP_MBIST_WAIT  = 4'd10;
+  localparam logic [3:0] OP_FAULT       = 4'd11;
   localparam logic [3:0] OP_END         = 4'd15;
 
   // ====================================================================
@@ -53,6 +57,9 @@ module mummichog_eq_tb;
   logic        status_idle;
   logic        status_cfg_error;
   logic        status_len_error;
+  logic        mbist_start;
+  logic        mbist_done;
+  logic        mbist_fail;
 
   mummichog_eq dut (
     .clk              (clk),
@@ -73,11 +80,19 @@ module mummichog_eq_tb;
     .scan_out         (scan_out),
     .status_idle      (status_idle),
     .status_cfg_error (status_cfg_error),
-    .status_len_error (status_len_error)
+    .status_len_error (status_len_error),
+    .mbist_start      (mbist_start),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
-  assign scan_en = 1'b0;
   assign scan_in = 8'd0;
+
+  // The SRAM models read reset and scan_en from the fault package
+  always @(rst_n or scan_en) begin
+    mbist_fault_pkg::reset_low  = !rst_n;
+    mbist_fault_pkg::scan_shift = scan_en;
+  end
 
   // ====================================================================
   // Case files
@@ -86,20 +101,14 @@ module mummichog_eq_tb;
   logic [63:0] stim        [STIM_DEPTH];
   logic [39:0] expect_beat [EXPECT_DEPTH];
   string       test_name;
+  string       next_test;
   real         period_ns;
   bit          trace;
 
-  initial begin
+  // +then=NAME runs a second case after the first, with a reset between
+  task automatic load_case();
     string stim_file;
     string expect_file;
-
-    period_ns = 8.70;
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
-      $finish;
-    end
 
     for (int i = 0; i < STIM_DEPTH; i++) stim[i] = {OP_END, 60'd0};
     stim_file   = $sformatf("tests/cases/%s.stim.hex", test_name);
@@ -111,6 +120,19 @@ module mummichog_eq_tb;
       $finish;
     end
     $display("run %s: %s, %s, BM_W %0d, clock %.2f ns", test_name, stim_file, expect_file, BM_W, period_ns);
+  endtask
+
+  initial begin
+    period_ns = 8.70;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+    next_test = "";
+    void'($value$plusargs("then=%s", next_test));
+    load_case();
   end
 
   // ====================================================================
@@ -126,14 +148,19 @@ module mummichog_eq_tb;
   // Resets are asserted and released on the falling edge, so that the
   // assertion is asynchronous to the logic and the pulse is exact.
   // test_mode changes only together with the assertion of a reset.
+  // A reset may follow a scan_en pulse of reset_scan cycles. scan_en falls
+  // one cycle into the reset, because shift scrambles the netlist's state.
   logic reset_fire;
   int   reset_length;
+  int   reset_scan;
   logic reset_test_mode;
 
   initial begin
     reset_fire = 1'b0;
+    reset_scan = 0;
     reset_test_mode = 1'b0;
     test_mode = 1'b0;
+    scan_en = 1'b0;
     rst_n = 1'b1;
     #2 rst_n = 1'b0;
     repeat (4) @(posedge clk);
@@ -143,8 +170,18 @@ module mummichog_eq_tb;
       @(negedge clk);
       if (reset_fire) begin
         reset_fire = 1'b0;
+        if (reset_scan > 0) begin
+          scan_en = 1'b1;
+          repeat (reset_scan) @(posedge clk);
+          @(negedge clk);
+        end
         rst_n = 1'b0;
         test_mode = reset_test_mode;
+        if (scan_en) begin
+          @(posedge clk);
+          @(negedge clk);
+          scan_en = 1'b0;
+        end
         repeat (reset_length) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
@@ -160,6 +197,7 @@ module mummichog_eq_tb;
   int errors;
   int messages;
   int progress_cycle;
+  int progress_limit;
 
   // stimulus
   int  sp;
@@ -231,6 +269,33 @@ module mummichog_eq_tb;
   int  busy_since;
   int  input_quiet_since;
 
+  // memory test
+  localparam int TEST_IDLE     = 0;
+  localparam int TEST_ARMED    = 1;
+  localparam int TEST_REQUEST  = 2;
+  localparam int TEST_HOLD     = 3;
+  localparam int TEST_RELEASE  = 4;
+  localparam int TEST_DROPPED  = 5;
+
+  int  test_state;
+  int  test_kind;
+  int  test_count;
+  int  test_base;
+  bit  test_timed;
+  bit  test_fail;
+  int  test_hold;
+  int  test_drop_after;
+  bit  test_completes;
+  int  test_sampled;
+  int  test_released;
+  int  test_left;
+  bit  test_restarted;
+  bit  test_packet_open;
+  bit  test_fault;
+  int  test_runs;
+  int  test_cycles;
+  bit  test_cycles_seen;
+
   function automatic void fail(string text);
     errors++;
     if (messages < MAX_MESSAGES) begin
@@ -252,7 +317,7 @@ module mummichog_eq_tb;
     ready_level = level;
   endfunction
 
-  initial begin
+  task automatic clear_state();
     cycle = 0;
     errors = 0;
     messages = 0;
@@ -305,7 +370,19 @@ module mummichog_eq_tb;
     s_axis_tlast = 1'b0;
     s_axis_tuser = 1'b0;
     m_axis_tready = 1'b0;
-  end
+    test_state = TEST_IDLE;
+    test_restarted = 0;
+    test_packet_open = 0;
+    test_fault = 0;
+    test_runs = 0;
+    test_cycles = 0;
+    test_cycles_seen = 0;
+    test_sampled = -1;
+    mbist_start = 1'b0;
+    mbist_fault_pkg::fault_macro = -1;
+  endtask
+
+  initial clear_state();
 
   // ====================================================================
   // One clock edge
@@ -331,6 +408,7 @@ module mummichog_eq_tb;
       if (reset_count > 1 || !power_up) begin
         if (s_axis_tready) fail("s_axis_tready high during reset");
         if (m_axis_tvalid) fail("m_axis_tvalid high during reset");
+        if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high during reset");
       end
       if (!in_reset && reset_jump) begin
         reset_jump = 0;
@@ -359,6 +437,19 @@ module mummichog_eq_tb;
       busy_count      = 0;
       s_axis_tvalid  <= 1'b0;
       progress_cycle  = cycle;
+
+      // A reset ends a run. A request still standing starts a new one.
+      test_packet_open = 0;
+      test_sampled     = -1;
+      if (test_state == TEST_REQUEST || test_state == TEST_HOLD) begin
+        test_state     = TEST_REQUEST;
+        test_restarted = 1;
+      end else if (test_state == TEST_RELEASE || test_state == TEST_DROPPED) begin
+        test_state = TEST_IDLE;
+      end
+    end else if (scan_en) begin
+      // Shift scrambles a netlist's state, and a reset follows
+      progress_cycle = cycle;
     end else begin
       if (in_reset) begin
         in_reset      = 0;
@@ -407,6 +498,13 @@ module mummichog_eq_tb;
         end
         if (bound_active) bound_count++;
       end
+
+      // ----------------------------------------------------------------
+      // input closed for a memory test at the packet boundary
+      // ----------------------------------------------------------------
+      if (mbist_start && test_sampled >= 0 && cycle >= test_sampled + 2 && !test_packet_open && s_axis_tready)
+        fail("s_axis_tready high between a packet boundary and the end of a memory test request");
+      if (in_handshake) test_packet_open = !s_axis_tlast;
 
       // ----------------------------------------------------------------
       // input handshake
@@ -528,6 +626,65 @@ module mummichog_eq_tb;
       end
 
       // ----------------------------------------------------------------
+      // memory test
+      // ----------------------------------------------------------------
+      // The request is first sampled at edge P, and mbist_done rises after
+      // edge P + N in an idle, quiet block. After mbist_start is first
+      // sampled low at edge W, mbist_done falls after edge W + 1. After a
+      // reset the request counts from the first edge out of reset.
+      if (mbist_fail && !mbist_done) fail("mbist_fail high without mbist_done");
+      if (mbist_start && test_sampled < 0 && since_release > (test_mode ? 1 : 2)) test_sampled = cycle;
+
+      if (test_state == TEST_ARMED) begin
+        int reached;
+        case (test_kind)
+          0:       reached = cycle - test_base;
+          1:       reached = in_count - test_base;
+          default: reached = out_ptr - test_base;
+        endcase
+        if (reached >= test_count) request_test();
+      end
+
+      case (test_state)
+        TEST_REQUEST, TEST_DROPPED: begin
+          if (mbist_done) begin
+            test_done();
+            if (test_state == TEST_REQUEST) begin
+              test_state = TEST_HOLD;
+              test_left  = test_hold;
+            end else begin
+              test_state = TEST_RELEASE;
+              test_released = cycle - 1;
+            end
+          end else if (test_state == TEST_REQUEST && test_drop_after > 0 && test_sampled >= 0
+                       && cycle == test_sampled + test_drop_after - 1) begin
+            mbist_start <= 1'b0;
+            test_state = test_completes ? TEST_DROPPED : TEST_IDLE;
+          end
+        end
+        TEST_HOLD: begin
+          if (!mbist_done || mbist_fail != test_fail) fail("mbist_done or mbist_fail changed while mbist_start is high");
+          test_left--;
+          if (test_left <= 0) begin
+            mbist_start  <= 1'b0;
+            test_state    = TEST_RELEASE;
+            test_released = cycle + 1;
+          end
+        end
+        TEST_RELEASE: begin
+          if (cycle <= test_released + 1) begin
+            if (!mbist_done) fail("mbist_done fell before the edge after mbist_start was sampled low");
+          end else begin
+            if (mbist_done) fail("mbist_done high after the edge after mbist_start was sampled low");
+            test_state = TEST_IDLE;
+          end
+        end
+        default: begin
+          if (mbist_done) fail("mbist_done high with no memory test run");
+        end
+      endcase
+
+      // ----------------------------------------------------------------
       // armed reset
       // ----------------------------------------------------------------
       if (armed) begin
@@ -613,6 +770,7 @@ module mummichog_eq_tb;
             arm_count    = int'(command[31:0]);
             reset_length = int'(command[39:36]);
             reset_test_mode = command[40];
+            reset_scan   = int'(command[55:44]);
             case (arm_kind)
               0:       arm_base = cycle;
               1:       arm_base = in_count;
@@ -635,6 +793,32 @@ module mummichog_eq_tb;
             bound_active = 1;
             bound_limit  = int'(command[15:0]);
             bound_count  = 0;
+            sp++;
+          end
+          OP_MBIST: begin
+            if (test_state != TEST_IDLE || mbist_start) fail("memory test requested while one is under way");
+            test_kind       = int'(command[33:32]);
+            test_count      = int'(command[31:0]);
+            test_timed      = command[34];
+            test_fail       = command[35];
+            test_hold       = int'(command[43:36]);
+            test_drop_after = int'(command[57:44]);
+            test_completes  = command[58];
+            case (test_kind)
+              0:       test_base = cycle;
+              1:       test_base = in_count;
+              default: test_base = out_ptr;
+            endcase
+            test_state = TEST_ARMED;
+            if (test_kind == 0 && test_count == 0) request_test();
+            sp++;
+          end
+          OP_MBIST_WAIT: begin
+            if (test_state == TEST_IDLE) sp++;
+            else decode = 0;
+          end
+          OP_FAULT: begin
+            set_fault(command);
             sp++;
           end
           default: begin
@@ -671,19 +855,86 @@ module mummichog_eq_tb;
         if (out_ptr != out_end) fail("output beats missing at the end of the run");
         if (status_cfg_error != expect_cfg) fail("status_cfg_error wrong at the end of the run");
         if (status_len_error != expect_len) fail("status_len_error wrong at the end of the run");
+        if (test_state != TEST_IDLE || mbist_start || mbist_done)
+          fail("memory test still under way at the end of the run");
+        if (mbist_fault_pkg::violations > 0)
+          fail($sformatf("%0d SRAM port rule violations", mbist_fault_pkg::violations));
         finish_run();
       end
     end
-    if (cycle - progress_cycle > PROGRESS_LIMIT) begin
+
+    // A memory test run counts as progress
+    progress_limit = PROGRESS_LIMIT;
+    if (test_state == TEST_REQUEST || test_state == TEST_DROPPED) progress_limit += MBIST_WATCHDOG;
+    if (cycle - progress_cycle > progress_limit) begin
       fail($sformatf("no progress for %0d cycles at command %0d, %0d of %0d output beats",
-                     PROGRESS_LIMIT, sp, out_ptr, out_end));
+                     progress_limit, sp, out_ptr, out_end));
       finish_run();
     end
-    if (cycle > CYCLE_LIMIT) begin
+    if (cycle > CYCLE_LIMIT + test_runs * MBIST_WATCHDOG) begin
       fail("cycle limit reached");
       finish_run();
     end
   end
+
+  // ====================================================================
+  // Memory test
+  // ====================================================================
+
+  task automatic request_test();
+    mbist_start        <= 1'b1;
+    test_state          = TEST_REQUEST;
+    test_sampled        = -1;
+    test_restarted      = 0;
+    progress_cycle      = cycle;
+    if (trace) $display("trace %0d: memory test requested, %0d input beats and %0d output beats taken",
+                        cycle, in_count, out_ptr);
+  endtask
+
+  task automatic test_done();
+    logic [63:0] command;
+    int          measured;
+
+    progress_cycle = cycle;
+    test_runs++;
+    measured = cycle - 1 - test_sampled;
+    command  = stim[sp];
+    if (trace) $display("trace %0d: mbist_done after %0d cycles, mbist_fail %0d", cycle, measured, mbist_fail);
+    if (command[63:60] != OP_MBIST_WAIT) begin
+      fail("mbist_done rose before the stimulus reached its wait");
+    end else begin
+      if (out_ptr != int'(command[31:0]))
+        fail($sformatf("%0d output beats taken before the memory test ended, expected %0d", out_ptr, command[31:0]));
+      if (test_timed && !test_restarted) begin
+        if (measured != int'(command[59:32]))
+          fail($sformatf("mbist_done rose %0d cycles after the request, expected %0d", measured, command[59:32]));
+        if (!test_cycles_seen) test_cycles = measured;
+        test_cycles_seen = 1;
+      end
+    end
+    if (mbist_fail != test_fail)
+      fail($sformatf("mbist_fail %0d at the end of memory test %0d, expected %0d", mbist_fail, test_runs, test_fail));
+    if (test_fault && mbist_fault_pkg::fault_effects == 0)
+      fail("the injected fault changed no access");
+  endtask
+
+  // Fault of the SRAM models, one at a time; macro 15 clears it
+  task automatic set_fault(logic [63:0] command);
+    int macro;
+
+    macro      = int'(command[35:32]);
+    test_fault = (macro != 15);
+    mbist_fault_pkg::fault_macro   = test_fault ? macro : -1;
+    mbist_fault_pkg::fault_kind    = int'(command[27:24]);
+    mbist_fault_pkg::fault_address = int'(command[8:0]);
+    mbist_fault_pkg::fault_other   = int'(command[17:9]);
+    mbist_fault_pkg::fault_bit     = int'(command[23:18]);
+    mbist_fault_pkg::fault_effects = 0;
+    if (test_fault && ((mbist_fault_pkg::macros_present >> macro) & 1) == 0)
+      fail($sformatf("no SRAM model stands for macro %0d", macro));
+    if (trace) $display("trace %0d: fault class %0d kind %0d on macro %0d, word %0d, bit %0d, word %0d",
+                        cycle, command[31:28], command[27:24], macro, command[8:0], command[23:18], command[17:9]);
+  endtask
 
   // ====================================================================
   // Summary
@@ -695,9 +946,25 @@ module mummichog_eq_tb;
     $display("FIGURE input_stall_cycles %0d", stall_cycles);
     if (latency_checked > 0) $display("FIGURE tail_latency_cycles %0d", tail_max);
     if (bound_bursts > 0) $display("FIGURE late_select_stall_cycles %0d", bound_max);
-    if (errors > 0) $display("BENCH FAIL %s: %0d errors", test_name, errors);
-    else $display("BENCH PASS");
-    $finish;
+    if (test_runs > 0) $display("run %s: %0d memory test runs", test_name, test_runs);
+    if (test_cycles_seen) $display("FIGURE mbist_cycles %0d", test_cycles);
+    if (errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end else if (next_test != "") begin
+      $display("run %s passed", test_name);
+      test_name = next_test;
+      next_test = "";
+      clear_state();
+      load_case();
+      reset_length    = 4;
+      reset_scan      = 0;
+      reset_test_mode = 1'b0;
+      reset_fire      = 1'b1;
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
   endtask
 
 endmodule

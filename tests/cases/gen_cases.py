@@ -30,6 +30,9 @@ OP_ARM_RESET = 5
 OP_SEGMENT = 6
 OP_STALL_CHECK = 7
 OP_STALL_BOUND = 8
+OP_MBIST = 9
+OP_MBIST_WAIT = 10
+OP_FAULT = 11
 OP_END = 15
 
 READY_LOW = 0
@@ -39,6 +42,12 @@ READY_RANDOM = 2
 RESET_AFTER_CYCLES = 0
 RESET_AFTER_INPUTS = 1
 RESET_AFTER_OUTPUTS = 2
+
+# Fault kinds of the SRAM models (tb/mbist_fault_pkg.sv)
+FAULT_KINDS = {"stuck_0": 1, "stuck_1": 2, "rise": 3, "fall": 4, "alias": 5, "coupling": 6, "mask": 7}
+FAULT_CLASSES = ("stuck_0", "stuck_1", "transition", "decoder", "coupling", "mask", "unused", "extra")
+MACROS = ("u_bank_a0", "u_bank_a1", "u_bank_a2", "u_bank_b0", "u_bank_b1", "u_bank_b2", "u_cstore")
+NO_MACRO = 15
 
 
 def word(op, low=0, high=0):
@@ -126,6 +135,7 @@ class Case:
         self.segment_quiet = False
         self.reset_armed = False
         self.stall_check = False
+        self.fault_set = False
 
     @property
     def block(self):
@@ -240,12 +250,45 @@ class Case:
             self.burst()
 
     # reset
-    def arm_reset(self, kind, count, length=2, test_mode=False):
-        """Reset after count events; test_mode applies from its assertion on."""
+    def arm_reset(self, kind, count, length=2, test_mode=False, scan=0):
+        """Reset after count events; test_mode applies from its assertion on.
+        scan > 0 raises scan_en for that many cycles ahead of the reset."""
         if self.segment_writes and not self.segment_quiet:
             raise ValueError("%s: a reset may cut centroid writes" % self.name)
-        self.words.append(word(OP_ARM_RESET, count, kind | (length << 4) | (int(test_mode) << 8)))
+        self.words.append(word(OP_ARM_RESET, count, kind | (length << 4) | (int(test_mode) << 8) | (scan << 12)))
         self.reset_armed = True
+
+    # memory test
+    def mbist(self, kind=RESET_AFTER_CYCLES, count=0, timed=False, hold=4, drop_after=0, completes=False):
+        """Raise mbist_start after count events. A timed request is made in an
+        idle, quiet block, so mbist_done must rise at the stated cycle.
+        drop_after > 0 lowers mbist_start that many cycles after it is first
+        sampled; completes says whether the run then ends with mbist_done."""
+        fail = self.fault_set
+        high = kind | (int(timed) << 2) | (int(fail) << 3) | (hold << 4) | (drop_after << 12) | (int(completes) << 26)
+        self.words.append(word(OP_MBIST, count, high))
+
+    def mbist_wait(self):
+        """Wait for the run to end and mbist_done to fall. The bursts before
+        it have left by then; the run leaves the SRAMs undefined."""
+        self.words.append(word(OP_MBIST_WAIT, len(self.block.output), model.mbist_cycles()))
+        self.segment_quiet = True
+        self.memory_lost()
+
+    def memory_lost(self):
+        for block in self.blocks.values():
+            block.memory_test()
+        self.set_channel = [None] * model.SETS
+
+    def fault(self, fault=None):
+        if fault is None:
+            self.words.append(word(OP_FAULT, 0, NO_MACRO))
+            self.fault_set = False
+            return
+        low = fault.address | (fault.other << 9) | (fault.bit << 18) | (FAULT_KINDS[fault.kind] << 24)
+        low |= FAULT_CLASSES.index(fault.klass) << 28
+        self.words.append(word(OP_FAULT, low, fault.macro))
+        self.fault_set = True
 
     def segment(self):
         """Start the stimulus that follows a reset armed above."""
@@ -353,6 +396,162 @@ def stale_head_samples(case, stale, current, count=5):
 
 def saturating_pair(rng):
     return (rng.choice((0x80, 0x7F, 0x81)), rng.choice((0x80, 0x7F, 0x81)))
+
+
+# ----------------------------------------------------------------------
+# Memory test faults
+# ----------------------------------------------------------------------
+
+class Fault:
+    def __init__(self, macro, klass, kind, address, bit, other=0):
+        self.macro = macro
+        self.klass = klass
+        self.kind = kind
+        self.address = address
+        self.bit = bit
+        self.other = other
+        self.groups = 0
+
+    def __str__(self):
+        text = "%-9s %-10s %-8s word %3d bit %2d" % (MACROS[self.macro], self.klass, self.kind, self.address, self.bit)
+        if self.kind == "alias":
+            text = "%-9s %-10s %-8s word %3d read at word %3d" % (MACROS[self.macro], self.klass, self.kind,
+                                                                self.address, self.other)
+        return text
+
+
+class FaultyMemory:
+    """The fault effects of the SRAM models in tb/eq_sram_models.sv."""
+
+    def __init__(self, words, fault, fill):
+        self.cells = [fill] * words
+        self.fault = fault
+
+    def word_of(self, address):
+        if self.fault.kind == "alias" and address == self.fault.other:
+            return self.fault.address
+        return address
+
+    def write(self, address, data, mask):
+        fault = self.fault
+        bit = 1 << fault.bit
+        old = self.cells[fault.address] & bit
+        if address == fault.address:
+            if fault.kind == "stuck_0":
+                data &= ~bit
+            elif fault.kind == "stuck_1":
+                data |= bit
+            elif fault.kind == "rise" and mask & bit and data & bit and not old:
+                mask &= ~bit
+            elif fault.kind == "fall" and mask & bit and not data & bit and old:
+                mask &= ~bit
+            elif fault.kind == "coupling" and fault.bit < 63 and mask & bit and data & bit and not old:
+                data |= bit << 1
+                mask |= bit << 1
+        if fault.kind == "mask":
+            mask |= bit
+        word_index = self.word_of(address)
+        self.cells[word_index] = (self.cells[word_index] & ~mask) | (data & mask)
+
+    def read(self, address):
+        value = self.cells[self.word_of(address)]
+        if address == self.fault.address and self.fault.kind in ("stuck_0", "stuck_1"):
+            value = (value & ~(1 << self.fault.bit)) | (int(self.fault.kind == "stuck_1") << self.fault.bit)
+        return value
+
+
+MARCH = []
+
+
+def march_words():
+    """The March operations with their data and mask words."""
+    if not MARCH:
+        patterns = {}
+        for address, write, value, checker, masked in model.march_operations():
+            key = (value, checker, masked, address & 1)
+            if key not in patterns:
+                patterns[key] = (model.march_data(value, checker, address), model.march_mask(masked, address))
+            MARCH.append((address, write) + patterns[key])
+    return MARCH
+
+
+def compare_groups(fault, fill):
+    """Compare groups (bits 8g to 8g+7) that see a mismatch in one run."""
+    words = 64 if MACROS[fault.macro] == "u_cstore" else 512
+    memory = FaultyMemory(words, fault, fill)
+    groups = 0
+    for address, write, data, mask in march_words():
+        if address >= words:
+            continue
+        if write:
+            memory.write(address, data, mask)
+        else:
+            difference = memory.read(address) ^ data
+            for group in range(8):
+                if (difference >> (8 * group)) & 0xFF:
+                    groups |= 1 << group
+    return groups
+
+
+def fault_plan():
+    """One fault of each class on each macro, spread over the compare groups.
+
+    The banks a2 and b2 hold only bits 0 to 27 of the buffer word, so their
+    unused-bit fault sits at bits 63 and 44; the other banks use every bit
+    and take bit 63. The centroid macro holds its sets in words 0 to 47, so
+    its unused-bit fault sits in word 57. Extra stuck faults on the centroid
+    macro complete its eight compare groups.
+    """
+    rng = random.Random(303)
+    plan = []
+    for macro in range(len(MACROS)):
+        centroids = MACROS[macro] == "u_cstore"
+        words = 64 if centroids else 512
+        addresses = [0, words - 1] + [rng.randrange(words) for _ in range(5)]
+
+        # single cells, in the compare group that the macro and class select
+        for position, klass in enumerate(("stuck_0", "stuck_1", "transition", "coupling", "mask")):
+            group = (macro + position) % 8
+            offset = (3 * macro + 5 * position) % 7
+            if klass != "coupling" and offset == 0 and macro % 2:
+                offset = 1
+            kind = klass
+            if klass == "transition":
+                kind = "rise" if macro % 2 == 0 else "fall"
+            plan.append(Fault(macro, klass, kind, addresses[position], 8 * group + offset))
+
+        # a word also reached at an address one address bit away
+        other = addresses[5] ^ (1 << (macro % (6 if centroids else 9)))
+        plan.append(Fault(macro, "decoder", "alias", addresses[5], 0, other))
+
+        kind = "stuck_1" if macro % 2 else "stuck_0"
+        if centroids:
+            plan.append(Fault(macro, "unused", kind, 57, 26))
+        else:
+            plan.append(Fault(macro, "unused", kind, addresses[6], 44 if MACROS[macro] == "u_bank_b2" else 63))
+
+    for fault in plan:
+        for fill in (0, (1 << 64) - 1, 0x0123456789ABCDEF):
+            groups = compare_groups(fault, fill)
+            if not groups:
+                raise ValueError("fault not detected: %s" % fault)
+            fault.groups |= groups
+
+    # every compare group of each collar type sees a fault of its own
+    for collars in ([macro for macro in range(6)], [6]):
+        single = 0
+        for fault in plan:
+            if fault.macro in collars and bin(fault.groups).count("1") == 1:
+                single |= fault.groups
+        for group in range(8):
+            if not single & (1 << group):
+                macro = collars[-1]
+                extra = Fault(macro, "extra", "stuck_1", 40 + group, 8 * group + 7 - group)
+                extra.groups = compare_groups(extra, 0) | compare_groups(extra, (1 << 64) - 1)
+                if extra.groups != 1 << group:
+                    raise ValueError("extra fault misses its group: %s" % extra)
+                plan.append(extra)
+    return plan
 
 
 # ----------------------------------------------------------------------
@@ -979,6 +1178,148 @@ def run_reset_random(channels):
     return case
 
 
+def restart_after_test(case, lengths=(64, 200)):
+    """Reset, every set written again and bursts that must be bit-exact."""
+    case.arm_reset(RESET_AFTER_CYCLES, 0, length=2)
+    case.segment()
+    case.ready(READY_HIGH)
+    write_all_sets(case)
+    for length in lengths:
+        case.write_ctrl(length, centroid_set=case.rng.randrange(4), known=random_known(case))
+        case.idle(16)
+        case.burst()
+    case.quiet()
+
+
+def run_mbist(channels):
+    case = Case("mbist", 113, channels)
+    rng = case.rng
+
+    # request in the first cycle after reset, while set 0 is loaded
+    case.mbist()
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # idle block: mbist_done at the stated cycle, held with mbist_fail
+    case.idle(40)
+    case.mbist(timed=True, hold=40)
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # straight after a centroid write, which reloads the selected set
+    selected = (case.block.ctrl >> 12) & 3
+    case.write_set(selected, perturbed_centroids(rng, channels[selected].centroids), channels[selected])
+    case.mbist()
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # in the middle of a burst, which is taken whole and leaves bit-exact
+    case.write_ctrl(300, centroid_set=1, known=random_known(case))
+    case.idle(16)
+    case.mbist(RESET_AFTER_INPUTS, 120)
+    case.burst()
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # in the middle of a configuration packet
+    case.mbist(RESET_AFTER_INPUTS, 1)
+    case.write_set(2, perturbed_centroids(rng, channels[2].centroids), channels[2])
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # under output backpressure, with both banks full
+    case.ready(READY_LOW)
+    case.write_ctrl(128, centroid_set=3, known=random_known(case))
+    case.idle(16)
+    case.burst()
+    case.idle(16)
+    case.burst()
+    case.idle(30)
+    case.mbist()
+    case.ready(READY_HIGH, delay=400)
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # a request withdrawn before the run starts reopens the input
+    case.ready(READY_LOW)
+    case.write_ctrl(96, centroid_set=2, known=random_known(case))
+    case.idle(16)
+    case.burst()
+    case.idle(20)
+    case.mbist(drop_after=150)
+    case.idle(200)
+    case.ready(READY_HIGH)
+    case.burst()
+    case.quiet()
+
+    # mbist_start low in the run: the run completes, mbist_done pulses
+    case.idle(40)
+    case.mbist(timed=True, drop_after=3000, completes=True)
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # reset in a run with mbist_start high: the run starts again and passes
+    case.mbist()
+    case.arm_reset(RESET_AFTER_CYCLES, 5000, length=3)
+    case.segment()
+    case.mbist_wait()
+    restart_after_test(case)
+
+    # reset in a run with mbist_start low: no run follows
+    case.mbist(drop_after=2000)
+    case.arm_reset(RESET_AFTER_CYCLES, 4000, length=2)
+    case.memory_lost()
+    case.segment()
+    case.ready(READY_HIGH)
+    write_all_sets(case)
+    case.write_ctrl(128, centroid_set=1, known=random_known(case))
+    case.burst()
+    case.quiet()
+
+    # scan_en pulsed in a run, then a reset; the run starts again
+    case.mbist()
+    case.arm_reset(RESET_AFTER_CYCLES, 3000, length=2, scan=24)
+    case.segment()
+    case.mbist_wait()
+    restart_after_test(case, (512,))
+
+    # scan_en pulsed with no request, then a reset; the sets are kept
+    case.arm_reset(RESET_AFTER_CYCLES, 0, length=2, scan=8)
+    case.segment()
+    case.write_ctrl(64, centroid_set=2, known=random_known(case))
+    case.idle(16)
+    case.burst()
+    case.quiet()
+
+    # scan_en pulsed while a burst is written into a bank, then a reset
+    case.write_ctrl(200, centroid_set=1, known=random_known(case))
+    case.idle(16)
+    case.arm_reset(RESET_AFTER_INPUTS, 60, length=2, scan=6)
+    case.burst()
+    case.segment()
+    case.write_ctrl(64, centroid_set=3, known=random_known(case))
+    case.idle(16)
+    case.burst()
+    case.quiet()
+    return case
+
+
+def run_mbist_faults(channels):
+    case = Case("mbist_faults", 114, channels)
+    case.idle(40)
+    case.mbist(timed=True)
+    case.mbist_wait()
+    for fault in fault_plan():
+        case.fault(fault)
+        case.mbist(timed=True)
+        case.mbist_wait()
+    case.fault(None)
+    case.mbist(timed=True)
+    case.mbist_wait()
+    restart_after_test(case, (40, 512))
+    return case
+
+
 RUNS = [
     run_workload,
     run_short_bursts,
@@ -992,6 +1333,8 @@ RUNS = [
     run_known_pinning,
     run_reset_mid,
     run_reset_random,
+    run_mbist,
+    run_mbist_faults,
 ]
 
 
@@ -1013,6 +1356,10 @@ def main():
             saturated = sum(abs(value) == 31 for value in llrs) / max(1, len(llrs))
             print("%-16s %5d commands %4d bursts %6d beats  saturated LLRs %.2f"
                   % (case.name, len(case.words), len(case.block.bursts), len(case.block.output), saturated))
+    if arguments.stats:
+        print("memory test: %d cycles from the request to mbist_done" % model.mbist_cycles())
+        for fault in fault_plan():
+            print("  %s  compare groups %s" % (fault, format(fault.groups, "08b")))
 
 
 if __name__ == "__main__":

@@ -19,10 +19,13 @@ module reset_xcheck_tb;
   logic        status_cfg_error;
   logic        status_len_error;
   logic [7:0]  scan_out;
+  logic        mbist_done;
+  logic        mbist_fail;
   int          errors;
-  logic [4:0]  controls;
+  logic [6:0]  controls;
 
-  assign controls = {s_axis_tready, m_axis_tvalid, status_idle, status_cfg_error, status_len_error};
+  assign controls = {s_axis_tready, m_axis_tvalid, status_idle, status_cfg_error, status_len_error,
+                     mbist_done, mbist_fail};
 
   // Data inputs stay unknown, so that only the reset can define the
   // controls. Valid and ready are held low.
@@ -45,7 +48,10 @@ module reset_xcheck_tb;
     .scan_out         (scan_out),
     .status_idle      (status_idle),
     .status_cfg_error (status_cfg_error),
-    .status_len_error (status_len_error)
+    .status_len_error (status_len_error),
+    .mbist_start      (1'b0),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   initial clk = 1'b0;
@@ -62,8 +68,9 @@ module reset_xcheck_tb;
       @(negedge clk);
       if ((^controls) === 1'bx) begin
         if (errors < 20) begin
-          $display("RESET FAIL: cycle %0d tready %b tvalid %b idle %b cfg_error %b len_error %b", cycle,
-                   s_axis_tready, m_axis_tvalid, status_idle, status_cfg_error, status_len_error);
+          $display("RESET FAIL: cycle %0d tready %b tvalid %b idle %b cfg_error %b len_error %b done %b fail %b",
+                   cycle, s_axis_tready, m_axis_tvalid, status_idle, status_cfg_error, status_len_error,
+                   mbist_done, mbist_fail);
         end
         errors++;
       end

@@ -42,7 +42,10 @@ module scan_shift_tb;
     .scan_out         (scan_out),
     .status_idle      (),
     .status_cfg_error (),
-    .status_len_error ()
+    .status_len_error (),
+    .mbist_start      (1'b0),
+    .mbist_done       (),
+    .mbist_fail       ()
   );
 
   initial clk = 1'b0;

@@ -4,7 +4,8 @@
 # ======================================================================
 # Bad netlists made from the good one: every flop reset tied off (the
 # reset test must see unknown controls), and one scan path cut in the
-# middle of its chain (the shift test must miss the pattern).
+# middle of its chain (the shift test must miss the pattern), and a memory
+# test fail flag held low (the memory test must miss its macro's fault).
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -31,6 +32,16 @@ if flow/netlist_sim.sh scan "$work/cut_chain.v" "$chains" > "$work/cut_chain.log
   status=1
 else
   echo "PASS  scan test fails with chain 3 cut"
+fi
+
+# ---------------------------------------------------------------- stuck flag
+# The fail flag of bank a2 never sets, so its fault run must miss it.
+tests/cases/netlist_sim_bad/flag_stuck.sh "$netlist" "$chains" "$work/flag_stuck.v"
+if flow/netlist_sim.sh mbist "$work/flag_stuck.v" "$chains" > "$work/flag_stuck.log" 2>&1; then
+  echo "FAIL  memory test passed with the a2 fail flag held low"
+  status=1
+else
+  echo "PASS  memory test fails with the a2 fail flag held low"
 fi
 
 exit $status
