@@ -750,10 +750,14 @@ constraints.
 A reset ends a run. The sequencer's control registers and the collars'
 control, compare and fail registers are cleared with it, and both ports of
 every macro are idle while it is asserted.
-If ``mbist_start`` is still high after the reset, a new run starts once the
-block is quiet, which after a reset is when the centroid store has loaded
-set 0. In the directed simulation that run started 13 edges after the edge
-that released the reset.
+The reset also clears the register that samples ``mbist_start``, so a
+request that is held through a reset is a new request, with P the first
+edge after the reset that samples it. ``s_axis_tready`` can therefore be high
+at the one edge before P, and a packet that begins there is taken whole
+before the run starts. If ``mbist_start`` is still high after the reset, a
+new run starts once the block is quiet, which after a reset is when the
+centroid store has loaded set 0. In the directed simulation that run
+started 13 edges after the edge that released the reset.
 
 After a run the contents of all seven SRAMs are undefined. Before bursts are
 sent, the block must be reset, and its centroid sets written again, together
