@@ -21,7 +21,7 @@ if {![info exists ::env(EQ_TEST_PINS_FREE)]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 set west_outputs  [get_ports s_axis_tready]
-set other_outputs [get_ports {m_axis_* status_* scan_out[*]}]
+set other_outputs [get_ports {m_axis_* status_* scan_out[*] mbist_done mbist_fail}]
 set_load 0.010 $west_outputs
 set_load 0.025 $other_outputs
 
@@ -54,9 +54,9 @@ set_input_delay  {*}$outside -min 0.0  $east_inputs
 set_output_delay {*}$outside -max 4.35 $east_outputs
 set_output_delay {*}$outside -min 0.0  $east_outputs
 
-# north: reset, scan, test and status
-set north_inputs  [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set north_outputs [get_ports {status_* scan_out[*]}]
+# north: reset, scan, test, memory test and status
+set north_inputs  [get_ports {rst_n scan_en test_mode scan_in[*] mbist_start}]
+set north_outputs [get_ports {status_* scan_out[*] mbist_done mbist_fail}]
 set_input_delay  {*}$outside -max 4.35 $north_inputs
 set_input_delay  {*}$outside -min 0.0  $north_inputs
 set_output_delay {*}$outside -max 4.35 $north_outputs

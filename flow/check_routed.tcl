@@ -373,40 +373,79 @@ check clock {
 }
 
 # ---------------------------------------------------------------- SRAM clock lead
-# Each SRAM clock must arrive no later than the mean clock of the
-# registers that launch into it and capture its read data.
+# Both clock pins of every SRAM, A_CLK and A_BIST_CLK (which clocks a
+# test access), must share one net and arrive no later than the mean
+# clock of the registers that launch into the SRAM and capture its read
+# data, and no more than twice the flow's scheduled lead (0.80 ns)
+# before it. Between the two pins only the wire from one to the other
+# may differ.
+set sram_lead_max  1.60
+set sram_pin_skew  0.02
 check sram_clock {
-  set late {}
+  set problems {}
   set leads {}
-  foreach pin $sram_pins {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
+  set pins 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  foreach name [lsort $macros] {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach pin_name {A_CLK A_BIST_CLK} {
+      set net [[$inst findITerm $pin_name] getNet]
+      lappend nets [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    }
+    if {[lindex $nets 0] ne [lindex $nets 1] || "none" in $nets} {
+      lappend problems "$name A_CLK on [lindex $nets 0], A_BIST_CLK on [lindex $nets 1]"
+    }
+
     set registers {}
-    foreach other [concat [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -flat -startpoints_only -only_cells] \
+    foreach other [concat [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -flat -startpoints_only -only_cells] \
                           [get_fanout -from [get_pins $name/A_DOUT*] -flat -endpoints_only -only_cells]] {
       set clock [get_pins -quiet [get_full_name $other]/CLK]
       if {$clock ne "" && [dict exists $::clock_arrival [get_full_name $clock]]} {
         lappend registers [dict get $::clock_arrival [get_full_name $clock]]
       }
     }
-    set own [expr {[get_property $pin arrival_max_rise]}]
     if {![llength $registers]} {
-      lappend late "$name (no registers)"
+      lappend problems "$name (no registers)"
       continue
     }
     set sum 0.0
     foreach value $registers {
       set sum [expr {$sum + $value}]
     }
-    set lead [expr {$sum / [llength $registers] - $own}]
-    lappend leads [format "%s %.3f" [lindex [split $name .] 1] $lead]
-    if {$lead < 0} {
-      lappend late $name
+    set mean [expr {$sum / [llength $registers]}]
+
+    set arrivals {}
+    foreach pin_name {A_CLK A_BIST_CLK} {
+      set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        lappend problems "$name/$pin_name has no clock arrival"
+        continue
+      }
+      incr pins
+      lappend arrivals $arrival
+      set lead [expr {$mean - $arrival}]
+      if {$lead < 0 || $lead > $sram_lead_max} {
+        lappend problems [format "%s/%s lead %.3f ns" $name $pin_name $lead]
+      }
+    }
+    if {[llength $arrivals] == 2} {
+      lassign $arrivals main_arrival bist_arrival
+      if {abs($bist_arrival - $main_arrival) > $sram_pin_skew} {
+        lappend problems [format "%s A_BIST_CLK %.3f ns from A_CLK" $name [expr {$bist_arrival - $main_arrival}]]
+      }
+      lappend leads [format "%s %.3f/%.3f" [lindex [split $name .] 1] [expr {$mean - $main_arrival}] [expr {$mean - $bist_arrival}]]
     }
   }
-  verdict sram_clock [expr {[llength $sram_pins] > 0 && ![llength $late]}] \
-    [format "%d SRAM clock pins, lead over their registers' mean (ns): %s%s" [llength $sram_pins] \
-      [join $leads {, }] [expr {[llength $late] ? "; late: $late" : ""}]]
+  verdict sram_clock [expr {[llength $macros] == 7 && $pins == 14 && ![llength $problems]}] \
+    [format "%d macros, %d clock pins (A_CLK/A_BIST_CLK), lead over their registers' mean (ns, window 0 to %.2f): %s%s" \
+      [llength $macros] $pins $sram_lead_max [join $leads {, }] \
+      [expr {[llength $problems] ? "; [llength $problems] wrong: [join [lrange $problems 0 3] {, }]" : ""}]]
 }
 
 # ---------------------------------------------------------------- verdict

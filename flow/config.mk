@@ -79,8 +79,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # ---------------------------------------------------------------- placement
-export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
+# The memory test sequencer and the collar registers that drive SRAM pins
+# are fixed beside their pins for both global placements (mbist_place.tcl)
+# and released after the second (legalize.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = flow/mbist_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = flow/mbist_place.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/legalize.tcl
 export POST_DETAIL_PLACE_TCL         = flow/repair_placed.tcl
 

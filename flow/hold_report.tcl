@@ -10,6 +10,10 @@
 #
 #   scan hop        an endpoint is the SCD pin of a scan register
 #                   (sg13g2_sdf*) or a scan_out port
+#   BIST interface  an endpoint is a test input of an SRAM macro
+#                   (A_BIST_*), or a start is an SRAM output and an
+#                   endpoint a register of the memory test collar
+#                   around it (in the SRAM wrapper, beside u_macro)
 #   SRAM interface  an endpoint is an input of an SRAM macro
 #                   (RM_IHPSG13_*), or a start is one of its outputs
 #   centroid copy   an endpoint is the D pin of a centroid register
@@ -17,9 +21,10 @@
 #   other           anything else, scan enable and reset pins too
 #
 # Each endpoint gets the class of its own rule, and an SRAM start turns
-# the other endpoints of its cell into SRAM interface ones. A cell with
-# endpoints of several classes is counted once, in the first, and the
-# mixes are summed below the table. Scan chains are taken from the SCD
+# the collar endpoints of its cell into BIST interface ones and its
+# other endpoints into SRAM interface ones. A cell with endpoints of
+# several classes is counted once, in the first, and the mixes are
+# summed below the table. Scan chains are taken from the SCD
 # connections in the database.
 
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow/results/ihp-sg13g2/mummichog_eq/base"}]
@@ -108,13 +113,21 @@ proc backward_starts {net} {
 }
 
 # ---------------------------------------------------------------- classes
+# Collar registers: every register of an SRAM wrapper (the macro's own
+# pins are classed before this is asked)
+proc collar_register {end} {
+  return [regexp {^(u_buf[.]u_bank_[ab][0-2]|u_cstore[.]u_sram)[.]} $end]
+}
+
 proc end_class {block end} {
   if {[regexp {^port:scan_out} $end]} { return "scan hop" }
   if {![regexp {^(.*)/([^/]+)$} $end -> name pin]} { return other }
   set master [[$block findInst $name] getMaster]
   set master_name [$master getName]
   if {$pin eq "SCD" && [string match sg13g2_sdf* $master_name]} { return "scan hop" }
-  if {[$master isBlock] && [string match RM_IHPSG13_* $master_name]} { return "SRAM interface" }
+  if {[$master isBlock] && [string match RM_IHPSG13_* $master_name]} {
+    return [expr {[string match A_BIST_* $pin] ? "BIST interface" : "SRAM interface"}]
+  }
   if {$pin eq "D" && [regexp {^u_bmu_(fwd|bwd)[.]centroids\\?\[[0-9]+\\?\]} $name]} { return "centroid copy" }
   return other
 }
@@ -130,13 +143,15 @@ proc matched_classes {block starts ends} {
   set classes {}
   foreach end $ends {
     set class [end_class $block $end]
-    if {$from_sram && $class eq "other"} { set class "SRAM interface" }
+    if {$from_sram && $class eq "other"} {
+      set class [expr {[collar_register $end] ? "BIST interface" : "SRAM interface"}]
+    }
     lappend classes $class
   }
   return [lsort -unique $classes]
 }
 
-set class_order {"scan hop" "SRAM interface" "centroid copy" "other"}
+set class_order {"scan hop" "BIST interface" "SRAM interface" "centroid copy" "other"}
 
 # ---------------------------------------------------------------- hold cells
 set hold_cells {}

@@ -37,6 +37,20 @@ foreach bterm [$eq_block getBTerms] {
 }
 utl::info FLW 946 "Output buffers moved beside their pins: $eq_moved"
 
+# ---------------------------------------------------------------- memory test registers
+# The sequencer and collar registers were fixed only to guide global
+# placement (mbist_place.tcl). Packed side by side, they overlapped once
+# repair sized them up, so from here they are placed like other cells.
+set eq_released 0
+foreach inst [$eq_block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+      && [regexp {^(u_mbist|u_buf[.]u_bank_[ab][0-2]|u_cstore[.]u_sram)[.]} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr eq_released
+  }
+}
+utl::info FLW 947 "Memory test registers released after global placement: $eq_released"
+
 # Global placement leaves some cells inside the keep-out. Legalizing
 # here lets repair_design build its buffer trees from real positions.
 detailed_placement

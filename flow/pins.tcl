@@ -14,7 +14,8 @@
 #   east  (LLR stream, Metal3):    first pin at y = 496.86 um, up
 #   north (clock, reset, scan, status, Metal2): first pin x = 1101.60 um
 # These are the places that the pin placer chose inside the former
-# side ranges (run r16), kept so that the floorplan is unchanged.
+# side ranges (run r16), kept so that the floorplan is unchanged.  The
+# memory test ports follow the north group at its east end.
 # ======================================================================
 
 set block [ord::get_db_block]
@@ -41,7 +42,7 @@ set m2_pitch 0.96
 
 set west  [ports {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tdata[*]}]
 set east  [ports {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser[*] m_axis_tdata[*]}]
-set north [ports {scan_in[*] scan_en test_mode rst_n clk status_* scan_out[*]}]
+set north [ports {scan_in[*] scan_en test_mode rst_n clk status_* scan_out[*] mbist_start mbist_done mbist_fail}]
 
 set placed {}
 set i 0

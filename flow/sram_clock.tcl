@@ -2,8 +2,9 @@
 # sram_clock.tcl  SRAM clock branches, ahead of their registers
 # ======================================================================
 
-# Each SRAM clock pin, left off the tree by sram_clock_off.tcl, gets a
-# branch of its own from a root buffer beside the clock port: a chain of
+# Each SRAM's clock pins (A_CLK and A_BIST_CLK), left off the tree by
+# sram_clock_off.tcl, get a branch of their own from a root buffer beside
+# the clock port: one net for both pins at the end of a chain of
 # buffers along the way to the pin, lengthened or shortened until the
 # clock arrives $::eq_sram_clock_lead ns ahead of the mean clock arrival
 # of the registers that launch into the SRAM and capture its read data
@@ -130,6 +131,14 @@ namespace eval ::eq_sram_clock {
     [$inst findITerm X] getNet
   }
 
+  # both clock pins of an SRAM move together
+  proc connect_pins {pins net} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+
   proc location {iterm} {
     variable dbu
     lassign [$iterm getAvgXY] ok x y
@@ -196,7 +205,15 @@ set eq_root [::eq_sram_clock::buffer $eq_root_x $eq_root_y]
 # ---------------------------------------------------------------- one branch for each SRAM
 set eq_srams {}
 foreach inst [$eq_block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst findITerm A_CLK] getNet] eq "NULL"} {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_free [expr {[[$inst findITerm A_CLK] getNet] eq "NULL"}]
+  set bist_free  [expr {[[$inst findITerm A_BIST_CLK] getNet] eq "NULL"}]
+  if {$clock_free != $bist_free} {
+    utl::error FLW 991 "[$inst getName]: only one of A_CLK and A_BIST_CLK is off the tree"
+  }
+  if {$clock_free} {
     lappend eq_srams $inst
   }
 }
@@ -204,6 +221,7 @@ estimate_parasitics -placement
 foreach sram $eq_srams {
   set name [$sram getName]
   set clock_pin [$sram findITerm A_CLK]
+  set clock_pins [list $clock_pin [$sram findITerm A_BIST_CLK]]
 
   # registers that talk to the SRAM
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
@@ -241,7 +259,7 @@ foreach sram $eq_srams {
     lappend chain $inst
   }
   ::eq_sram_clock::spread $chain $points
-  $clock_pin connect $driver_net
+  ::eq_sram_clock::connect_pins $clock_pins $driver_net
 
   # buffers added beside the pin while the clock is early; while it is
   # late, the chain loses its last buffer and the others are spread
@@ -261,15 +279,13 @@ foreach sram $eq_srams {
     set last [lindex $all end]
     if {$now < $target && $last_step ne "removed"} {
       set inst [::eq_sram_clock::buffer $pin_x $pin_y]
-      $clock_pin disconnect
       [$inst findITerm A] connect [::eq_sram_clock::output_net $last]
-      $clock_pin connect [::eq_sram_clock::output_net $inst]
+      ::eq_sram_clock::connect_pins $clock_pins [::eq_sram_clock::output_net $inst]
       lappend extra $inst
       set last_step added
     } elseif {$now > $target && [llength $all] > 1} {
       set net [::eq_sram_clock::output_net $last]
-      $clock_pin disconnect
-      $clock_pin connect [::eq_sram_clock::output_net [lindex $all end-1]]
+      ::eq_sram_clock::connect_pins $clock_pins [::eq_sram_clock::output_net [lindex $all end-1]]
       odb::dbInst_destroy $last
       odb::dbNet_destroy $net
       if {[llength $extra]} {
@@ -289,7 +305,8 @@ foreach sram $eq_srams {
   }
   set chain [concat $chain $extra]
   set now [::eq_sram_clock::arrival $name/A_CLK]
-  utl::info FLW 973 [format "%s: clock at %.3f ns through %d buffers, target %.3f ns (%d registers at %.3f ns mean, lead %.2f ns)" \
-                       $name $now [llength $chain] $target [llength $registers] \
+  set bist_now [::eq_sram_clock::arrival $name/A_BIST_CLK]
+  utl::info FLW 973 [format "%s: clock at %.3f ns (A_BIST_CLK %.3f ns) through %d buffers, target %.3f ns (%d registers at %.3f ns mean, lead %.2f ns)" \
+                       $name $now $bist_now [llength $chain] $target [llength $registers] \
                        [::eq_sram_clock::mean $arrivals] $::eq_sram_clock_lead]
 }

@@ -128,8 +128,15 @@ command = "make reset-xcheck"
 says    = "RESET FAIL"
 needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
 
+[[fault]]
+name    = "mbist_flag_stuck"
+build   = "bash tests/cases/netlist_sim_bad/flag_stuck.sh build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v build/flow/results/ihp-sg13g2/mummichog_eq/base/scan_chains.tsv build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"
+command = "make mbist-netlist"
+says    = "MBIST FAIL"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
+
 # ---------------------------------------------------------------- routed check faults
-# Each fault trips its own item of the routed check. The first six judge
+# Each fault trips its own item of the routed check. The first seven judge
 # every item but the clock band, as they did while the band was open
 # (run r23); the clock fault judges every item.
 [[fault]]
@@ -185,6 +192,18 @@ needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/resu
 [[fault]]
 name    = "routed_sram_clock_late"
 build   = "bash tests/cases/check_routed_bad/plant.sh sram_clock"
+command = "make check-routed CHECK_ROUTED_ITEMS='utilization slices keepout layers topmetal2 diodes sram_clock'"
+says    = "FAIL  sram_clock"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.spef",
+           "$flow/results/ihp-sg13g2/mummichog_eq/base/slice_sites.tsv",
+           "$flow/sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+           "$flow/sram_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"]
+
+# A_BIST_CLK of one SRAM on a leaf net of the register tree, its A_CLK
+# left on the early branch
+[[fault]]
+name    = "routed_sram_bist_clock_tree"
+build   = "bash tests/cases/check_routed_bad/plant.sh sram_bist_clock"
 command = "make check-routed CHECK_ROUTED_ITEMS='utilization slices keepout layers topmetal2 diodes sram_clock'"
 says    = "FAIL  sram_clock"
 needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.spef",

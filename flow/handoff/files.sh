@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ======================================================================
-# files.sh  GDS, slice sites, scan chains and manifest
+# files.sh  GDS, slice sites, scan chains, flags and manifest
 # ======================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -42,6 +42,33 @@ awk -F'\t' '
     }
   }' "$results/scan_chains.tsv" > "$handoff/scan_summary.tsv"
 
+# ---------------------------------------------------------------- memory test flags
+# Chain and position of each collar's fail flag, in the sequencer's flag
+# order. After the capture clock, a flag reaches scan_out after
+# length - 1 - position shift clocks, so an unload names the memory.
+awk -F'\t' '
+  BEGIN {
+    split("u_buf.u_bank_a0 u_buf.u_bank_a1 u_buf.u_bank_a2 u_buf.u_bank_b0 u_buf.u_bank_b1 u_buf.u_bank_b2 u_cstore.u_sram", memory, " ")
+  }
+  NR == FNR { if (FNR > 1) length_of[$1]++; next }
+  FNR == 1 { next }
+  {
+    for (flag = 1; flag <= 7; flag++) {
+      prefix = memory[flag] ".fail_q"
+      if (substr($3, 1, length(prefix)) == prefix && substr($3, length(prefix) + 1) ~ /^($|[$[\\])/) {
+        found[flag]++
+        row[flag] = sprintf("%d\t%s\t%s\t%s\t%s\t%d", flag - 1, memory[flag], $3, $1, $2, length_of[$1] - 1 - $2)
+      }
+    }
+  }
+  END {
+    printf "flag\tmemory\tinstance\tchain\tposition\tunload_shift\n"
+    for (flag = 1; flag <= 7; flag++) {
+      if (found[flag] != 1) { print "fail flag of " memory[flag] " found " found[flag] + 0 " times" > "/dev/stderr"; exit 1 }
+      print row[flag]
+    }
+  }' "$results/scan_chains.tsv" "$results/scan_chains.tsv" > "$handoff/scan_flags.tsv"
+
 # ---------------------------------------------------------------- manifest
 # Sizes and digests of every hand-off file; the large ones stay in the
 # build folder and are named here only.
@@ -65,7 +92,7 @@ manifest=$handoff/views/mummichog_eq.manifest
   for corner in $HANDOFF_CORNERS; do
     files+=("mummichog_eq_$corner.spef")
   done
-  files+=(slice_place.tcl slice_sites.tsv scan_chains.tsv scan_summary.tsv)
+  files+=(slice_place.tcl slice_sites.tsv scan_chains.tsv scan_summary.tsv scan_flags.tsv)
   cd "$handoff"
   for file in "${files[@]}"; do
     [[ -s $file ]] || { echo "HANDOFF FAIL: $file missing" >&2; exit 1; }

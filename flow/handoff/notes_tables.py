@@ -24,9 +24,10 @@ groups = [
     ("west output, func", "output", r"s_axis_tready", 3.5, 8.70),
     ("east input, func", "input", r"m_axis_tready", 4.35, 8.70),
     ("east outputs, func", "output", r"m_axis_t(data|user|valid|last)", 4.35, 8.70),
-    ("north outputs, func", "output", r"(status_\w+|scan_out)", 4.35, 8.70),
-    ("every input, shift", "input", r"(s_axis_t\w+|m_axis_tready|rst_n|scan_en|test_mode|scan_in)", 10.0, 40.0),
-    ("every output, shift", "output", r"(s_axis_tready|m_axis_t\w+|status_\w+|scan_out)", 10.0, 40.0),
+    ("north input, func", "input", r"mbist_start", 4.35, 8.70),
+    ("north outputs, func", "output", r"(status_\w+|scan_out|mbist_done|mbist_fail)", 4.35, 8.70),
+    ("every input, shift", "input", r"(s_axis_t\w+|m_axis_tready|rst_n|scan_en|test_mode|scan_in|mbist_start)", 10.0, 40.0),
+    ("every output, shift", "output", r"(s_axis_tready|m_axis_t\w+|status_\w+|scan_out|mbist_done|mbist_fail)", 10.0, 40.0),
 ]
 
 def table(header, rows):

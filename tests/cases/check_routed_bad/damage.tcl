@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : "all"}]
-if {$fault ni {all slices keepout layers topmetal2 clock diode sram_clock}} {
+if {$fault ni {all slices keepout layers topmetal2 clock diode sram_clock sram_bist_clock}} {
   utl::error FLW 1028 "damage: unknown fault $fault"
 }
 
@@ -190,6 +190,49 @@ if {$fault eq "sram_clock"} {
   lassign [[$driver getInst] getLocation] x y
   delay_chain $clock_pin 4 [expr {$x + [[[$driver getInst] getMaster] getWidth]}] $y
   puts "damage: clock of [$macro getName] behind 4 delay cells"
+}
+
+# ---------------------------------------------------------------- SRAM test clock on the tree
+# A_BIST_CLK of the first SRAM by name leaves its branch for the clock
+# net of the nearest register, a leaf of the register tree, as if the
+# flow had left it on the tree: A_CLK keeps its early branch.
+if {$fault eq "sram_bist_clock"} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  set macro [$block findInst [lindex [lsort $macros] 0]]
+  set bist_pin [$macro findITerm A_BIST_CLK]
+  set branch [$bist_pin getNet]
+  if {$branch eq "NULL" || $branch ne [[$macro findITerm A_CLK] getNet]} {
+    utl::error FLW 1032 "damage: A_BIST_CLK of [$macro getName] is not on the net of its A_CLK"
+  }
+  lassign [$bist_pin getAvgXY] ok pin_x pin_y
+  set nearest ""
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || $net eq $branch} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net [$inst getName]]
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 1033 "damage: no register clock net for the SRAM test clock fault"
+  }
+  lassign $nearest distance net register
+  $bist_pin disconnect
+  $bist_pin connect $net
+  puts "damage: A_BIST_CLK of [$macro getName] moved from [$branch getName] to [$net getName], the clock net of $register"
 }
 
 write_db $::env(BAD_ODB)

@@ -3,9 +3,9 @@
 # plant.sh  One routed-check fault written over the routed database
 # ======================================================================
 # FAULT is one of slices, keepout, layers, topmetal2, clock, diode,
-# sram_clock or all (damage.tcl). The damaged copy replaces 6_final.odb
-# by a rename once it is whole. The file is never written in place,
-# since it may be a hard link of another build's.
+# sram_clock, sram_bist_clock or all (damage.tcl). The damaged copy
+# replaces 6_final.odb by a rename once it is whole. The file is never
+# written in place, since it may be a hard link of another build's.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
