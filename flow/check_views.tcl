@@ -223,7 +223,7 @@ run_check netlist flow/handoff/netlist_check.tcl 2
 # Chain and position of each memory test fail flag, as the hand-off scan
 # map gives them, against the chains traced in the netlist
 set ::env(VIEWS_SCAN_CHAINS) $handoff/scan_chains.tsv
-set ::env(VIEWS_SCAN_FLAGS)  $handoff/scan_flags.tsv
+set ::env(VIEWS_SCAN_FLAGS)  [expr {[info exists ::env(SCAN_FLAGS_FILE)] ? $::env(SCAN_FLAGS_FILE) : "$handoff/scan_flags.tsv"}]
 run_check scan_flags flow/handoff/scan_map_check.tcl 1
 
 puts [expr {$failures ? "CHECK FAILED: $failures items" : "CHECK PASSED"}]

@@ -129,6 +129,14 @@ says    = "RESET FAIL"
 needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
 
 [[fault]]
+name    = "views_scan_flags_swapped"
+build   = "bash tests/cases/check_views_bad/damage.sh flags build/flow/handoff/scan_flags.tsv"
+command = "make check-views CHECK_VIEWS_CORNERS=slow_1p08V_125C"
+says    = "FAIL  scan_flags"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.odb", "$flow/handoff/mummichog_eq.v",
+           "$flow/handoff/mummichog_eq_pg.v", "$flow/handoff/mummichog_eq_slow_1p08V_125C.spef"]
+
+[[fault]]
 name    = "mbist_flag_stuck"
 build   = "bash tests/cases/netlist_sim_bad/flag_stuck.sh build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v build/flow/results/ihp-sg13g2/mummichog_eq/base/scan_chains.tsv build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"
 command = "make mbist-netlist"

@@ -2,11 +2,12 @@
 # ======================================================================
 # damage.sh  Hand-off views with one timing, pin or cell fault
 # ======================================================================
-# Usage: damage.sh liberty|lef VIEWS_DIR, or damage.sh diode NETLIST_DIR
-# (changed in place)
+# Usage: damage.sh liberty|lef VIEWS_DIR, damage.sh diode NETLIST_DIR or
+# damage.sh flags FLAGS_TSV (changed in place)
 # liberty: setup of s_axis_tvalid 0.25 ns later in the slow model
 # lef: s_axis_tready moved from Metal3 to Metal4 in the abstract
 # diode: the first antenna diode taken out of the supply netlist
+# flags: the scan positions of the first two memory test flags swapped
 set -euo pipefail
 kind=$1
 folder=$2
@@ -50,6 +51,21 @@ if start < 0:
     sys.exit("no antenna diode in " + path)
 end = text.index(");\n", start) + 2
 open(path, "w").write(text[:start] + text[end:])
+PY
+    ;;
+  flags)
+    python3 - "$folder" <<'PY'
+import sys
+path = sys.argv[1]
+lines = open(path).read().splitlines()
+if len(lines) < 3:
+    sys.exit("fewer than two flags in " + path)
+first, second = lines[1].split("\t"), lines[2].split("\t")
+first[3:], second[3:] = second[3:], first[3:]
+if first[3:] == second[3:]:
+    sys.exit("the first two flags share one position in " + path)
+lines[1], lines[2] = "\t".join(first), "\t".join(second)
+open(path, "w").write("\n".join(lines) + "\n")
 PY
     ;;
   *)
