@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay scan-shift reset-xcheck mbist-netlist clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay scan-shift reset-xcheck mbist-netlist mbist-power clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -169,7 +169,11 @@ function:
 cases:
 	python3 tests/cases/gen_cases.py
 
-# The kit's extra rule decks, once on the release GDS; over three hours
+# Power with the activity of a clean memory test run
+mbist-power:
+	signoff run signoff/mummichog_eq_mbist_power.toml --only power -j 8 --out build/signoff_mbist_power
+
+# The kit's extra rule decks, once on the release GDS; about an hour
 drc-extra:
 	signoff run signoff/mummichog_eq_extra.toml --only drc -j 8 --out build/signoff_extra_drc
 

@@ -287,6 +287,9 @@ module mummichog_eq_tb;
   int  test_drop_after;
   bit  test_completes;
   int  test_sampled;
+  real test_sampled_ns;
+  real test_window_from_ns;
+  real test_window_to_ns;
   int  test_released;
   int  test_left;
   bit  test_restarted;
@@ -378,6 +381,9 @@ module mummichog_eq_tb;
     test_cycles = 0;
     test_cycles_seen = 0;
     test_sampled = -1;
+    test_sampled_ns = 0.0;
+    test_window_from_ns = 0.0;
+    test_window_to_ns = 0.0;
     mbist_start = 1'b0;
     mbist_fault_pkg::fault_macro = -1;
   endtask
@@ -633,7 +639,10 @@ module mummichog_eq_tb;
       // sampled low at edge W, mbist_done falls after edge W + 1. After a
       // reset the request counts from the first edge out of reset.
       if (mbist_fail && !mbist_done) fail("mbist_fail high without mbist_done");
-      if (mbist_start && test_sampled < 0 && since_release > (test_mode ? 1 : 2)) test_sampled = cycle;
+      if (mbist_start && test_sampled < 0 && since_release > (test_mode ? 1 : 2)) begin
+        test_sampled    = cycle;
+        test_sampled_ns = $realtime;
+      end
 
       if (test_state == TEST_ARMED) begin
         int reached;
@@ -908,7 +917,13 @@ module mummichog_eq_tb;
       if (test_timed && !test_restarted) begin
         if (measured != int'(command[59:32]))
           fail($sformatf("mbist_done rose %0d cycles after the request, expected %0d", measured, command[59:32]));
-        if (!test_cycles_seen) test_cycles = measured;
+        // Power window of the first timed run: from the first to the last
+        // access at the macros
+        if (!test_cycles_seen) begin
+          test_cycles         = measured;
+          test_window_from_ns = test_sampled_ns + 6 * period_ns;
+          test_window_to_ns   = test_sampled_ns + (measured - 4) * period_ns;
+        end
         test_cycles_seen = 1;
       end
     end
@@ -947,7 +962,11 @@ module mummichog_eq_tb;
     if (latency_checked > 0) $display("FIGURE tail_latency_cycles %0d", tail_max);
     if (bound_bursts > 0) $display("FIGURE late_select_stall_cycles %0d", bound_max);
     if (test_runs > 0) $display("run %s: %0d memory test runs", test_name, test_runs);
-    if (test_cycles_seen) $display("FIGURE mbist_cycles %0d", test_cycles);
+    if (test_cycles_seen) begin
+      $display("FIGURE mbist_cycles %0d", test_cycles);
+      $display("FIGURE mbist_from_ns %.1f", test_window_from_ns);
+      $display("FIGURE mbist_to_ns %.1f", test_window_to_ns);
+    end
     if (errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $finish;
