@@ -259,9 +259,10 @@ the table says otherwise.
        configuration packet and under output backpressure. A request
        withdrawn before its run, ``mbist_start`` dropped during a run,
        resets during a run with the request held and with it dropped, and
-       ``scan_en`` pulses during a run, in an idle block and during a burst
-       (section 4.1). After each run the block is reset and configured, and
-       its bursts are compared with the model. Nine runs complete.
+       ``scan_en`` pulses during a run, in an idle block, during a burst and
+       during a set load (section 4.1). After each run the block is reset
+       and configured, and its bursts are compared with the model. Nine
+       runs complete.
      - M1, M2, M4
    * - ``test=mbist_faults``
      - 53 memory test runs in an idle block, clean first and last, with one
@@ -328,8 +329,9 @@ cut by ``scan_en``) are compared with the model.
    * - ``mbist_start`` dropped 2,000 cycles into a run, then a 2-cycle reset
        4,000 cycles after the request
      - No run follows. The sets are written and a burst passes.
-   * - ``scan_en`` high for 24 cycles from 3,000 cycles after the request,
-       then a reset, with ``mbist_start`` held
+   * - ``scan_en`` high for 24 cycles from 3,530 cycles after the request,
+       while element 3 reaches words 40 to 28, then a reset, with
+       ``mbist_start`` held
      - No port of an SRAM is accessed in the shift. A new run starts after
        the reset and passes.
    * - No request. ``scan_en`` high for 8 cycles in an idle block, then a
@@ -339,6 +341,11 @@ cut by ``scan_en``) are compared with the model.
    * - No request. ``scan_en`` high for 6 cycles after 60 symbols of a
        200-symbol burst, then a reset
      - No port is accessed, and the next burst passes.
+   * - No request. ``scan_en`` high for 8 cycles from the last beat of a
+       CTRL write that selects a new set, while the store loads it, then a
+       reset
+     - No port is accessed. The set selection is written again, and a
+       burst passes.
 
 Nine of these requests end with ``mbist_done``, which the run counts. The
 run length is checked for the two requests made into an idle block (the
@@ -385,7 +392,7 @@ table gives the seven classes that are placed on each of the seven macros.
      - every word
    * - unused bit
      - One cell is stuck at 0 or 1.
-     - bit 63 on a0, a1, a2, b0 and b1, bit 44 on b2, bit 26 of word 57 on
+     - bit 63 on a0, a1, a2, b0 and b1, bit 44 on b2, bit 26 of word 61 on
        the centroid macro
 
 The five classes tied to one bit (stuck-at 0 and 1, transition, coupling and
@@ -469,7 +476,7 @@ clean    none                                                none
 24       coupling on b0, word 296, bit 51                    b0
 32       mask bit 4 on b1                                    b1
 40       decoder on b2, word 78 reaches word 110             b2
-48       unused bit on the centroid macro, word 57, bit 26   centroid macro
+48       unused bit on the centroid macro, word 61, bit 26   centroid macro
 =======  ==================================================  ================
 
 Each run printed ``MBIST PASS`` with ``mbist_done`` 11,784 edges after the
@@ -491,19 +498,20 @@ request. A copy of the same netlist was then made with the data input of
   and b1 is used by the function. Their unused-bit faults (bit 63) are
   therefore further stuck cells in used bits. Only a2 (bit 63) and b2 (bit
   44) carry a fault in a bit that the function never reads.
-- Word 57 of the centroid macro holds word 9 of set 3 (specification,
-  section 7.3), so its unused-bit fault lies in a used word. No fault sits
-  in the 16 words that no set uses (12 to 15, 28 to 31, 44 to 47 and 60 to
-  63).
+- The centroid macro's unused-bit fault sits in word 61, one of the 16
+  words that no set uses (12 to 15, 28 to 31, 44 to 47 and 60 to 63). An
+  earlier version of the cases put it in word 57, word 9 of set 3.
 - The faults are static faults of one cell or one pair of cells, one at a
   time. Read disturbance, retention, faults of more cells and timing faults
   of the macros are not modelled. The generator's copy of each fault is
   checked against the models only through the runs that pass.
-- The ``scan_en`` pulses meet accesses of the bank macros only. The pulse
-  in a run falls in element 3 near word 290, which the 64x64 macro does not
-  take, and the centroid store does not read during the other two. With the
-  ``scan_en`` gates of both enables of the 64x64 wrapper removed, all twelve
-  runs passed.
+- The ``scan_en`` pulse in a run falls in element 3 near words 40 to 28,
+  which both macro sizes take, and a fourth pulse meets the load of a newly
+  selected centroid set. An earlier version of the cases put the pulse in a
+  run near word 290 and had no pulse during a load, and with the
+  ``scan_en`` gates of both enables of the 64x64 wrapper removed all twelve
+  runs passed. With the present cases the ``mbist`` run fails with either
+  gate removed (section 5).
 - The RTL has no scan chains, so ``scan_en`` in the bench gates clocks and
   enables but shifts nothing. Each ``scan_en`` pulse is followed by a reset.
   The chains are shifted only in the gate-level runs and in the scan shift
@@ -550,13 +558,19 @@ that failed.
    * - First expected beat of ``centroid_writes`` changed
      - ``config_changes`` then ``centroid_writes``
      - output beat 0 of ``centroid_writes`` differs from the model
+   * - Functional ``A_MEN`` of the 64x64 wrapper not gated by ``scan_en``
+     - ``mbist``
+     - port active in scan shift (``u_cstore``)
+   * - ``A_BIST_MEN`` of the 64x64 wrapper not gated by ``scan_en``
+     - ``mbist``
+     - port active in scan shift (``u_cstore``)
    * - Data input of ``u_buf.u_bank_a2.fail_q`` tied low in the netlist
      - gate-level run 16
      - ``mbist_fail`` 0 and the a2 flag clear
 
-The scan shift rule is not seen to fail on the 64x64 wrapper. With the
-``scan_en`` gates of its ``A_MEN`` and ``A_BIST_MEN`` removed, all twelve
-runs passed (section 4.5).
+The two 64x64 rows were first seen to pass every run, with the scan pulse
+in a run near word 290 and none during a set load. The cases were then
+changed as section 4.5 gives.
 
 6. Case files
 =============
@@ -701,7 +715,8 @@ The survivors of these draws are as follows.
 
 In the seed 2 draw, two control mutants were set aside by sign-off's rule
 for scan mode and idle pins. One of them removes the ``scan_en`` gate of
-``A_BIST_MEN`` on the 64x64 macro, which no run would catch (section 4.5).
+``A_BIST_MEN`` on the 64x64 macro, which the cases of that draw did not
+catch. The present cases catch it (section 5).
 
 8. Limits
 =========

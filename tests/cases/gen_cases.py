@@ -498,9 +498,9 @@ def fault_plan():
 
     The banks a2 and b2 hold only bits 0 to 27 of the buffer word, so their
     unused-bit fault sits at bits 63 and 44; the other banks use every bit
-    and take bit 63. The centroid macro holds its sets in words 0 to 47, so
-    its unused-bit fault sits in word 57. Extra stuck faults on the centroid
-    macro complete its eight compare groups.
+    and take bit 63. The centroid macro holds set s in words 16s to 16s+11,
+    so its unused-bit fault sits in word 61, which no set uses. Extra stuck
+    faults on the centroid macro complete its eight compare groups.
     """
     rng = random.Random(303)
     plan = []
@@ -526,7 +526,7 @@ def fault_plan():
 
         kind = "stuck_1" if macro % 2 else "stuck_0"
         if centroids:
-            plan.append(Fault(macro, "unused", kind, 57, 26))
+            plan.append(Fault(macro, "unused", kind, 61, 26))
         else:
             plan.append(Fault(macro, "unused", kind, addresses[6], 44 if MACROS[macro] == "u_bank_b2" else 63))
 
@@ -1276,9 +1276,10 @@ def run_mbist(channels):
     case.burst()
     case.quiet()
 
-    # scan_en pulsed in a run, then a reset; the run starts again
+    # scan_en pulsed in a run while element 3 reaches words 63 to 0, which
+    # the centroid macro takes too, then a reset; the run starts again
     case.mbist()
-    case.arm_reset(RESET_AFTER_CYCLES, 3000, length=2, scan=24)
+    case.arm_reset(RESET_AFTER_CYCLES, 3530, length=2, scan=24)
     case.segment()
     case.mbist_wait()
     restart_after_test(case, (512,))
@@ -1298,6 +1299,16 @@ def run_mbist(channels):
     case.burst()
     case.segment()
     case.write_ctrl(64, centroid_set=3, known=random_known(case))
+    case.idle(16)
+    case.burst()
+    case.quiet()
+
+    # scan_en pulsed while the store loads the newly selected set, then a
+    # reset; the reset selects set 0, which is loaded again
+    case.arm_reset(RESET_AFTER_INPUTS, 3, length=2, scan=8)
+    case.write_ctrl(64, centroid_set=1, known=random_known(case))
+    case.segment()
+    case.write_ctrl(64, centroid_set=2, known=random_known(case))
     case.idle(16)
     case.burst()
     case.quiet()
