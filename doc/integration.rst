@@ -257,6 +257,9 @@ net, since each instance releases its reset on its own clock edge.
 9. Scan and test
 ================
 
+9.1 Scan chains
+---------------
+
 Every register except the two synchronizer stages is a scan register, in 8
 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chain
 order is in ``scan_chains.tsv``. The chains are listed below.
@@ -286,12 +289,60 @@ budget against the mean clock arrival. In functional mode both are held at
 0. Clock gates take ``scan_en`` on their test enable, so every register is
 clocked during shift.
 
-The SRAMs have no test path inside the block. Their BIST ports are tied to
-0 in the RTL wrappers, and they are not in the scan chains, so a tester can
-reach the memories only through normal traffic on the streams. A chip that
-needs a memory test must bring each macro's BIST ports (``A_BIST_*``) out
-of the block or add a memory BIST controller inside it. Both change the
-block's RTL and ports.
+9.2 Memory test
+---------------
+
+The block tests its seven SRAMs itself, at speed on ``clk``, through each
+macro's BIST port (specification, section 10.2). The chip drives one input
+and reads two outputs, all on the north edge.
+
+=================  =====  ================================================
+Port               Dir    Use
+=================  =====  ================================================
+``mbist_start``    in     held high to request a run
+``mbist_done``     out    high once the run has ended, until
+                          ``mbist_start`` is sampled low
+``mbist_fail``     out    with ``mbist_done``, 1 if any macro failed
+=================  =====  ================================================
+
+A run is used from the chip in these steps:
+
+1. Hold ``scan_en`` and ``test_mode`` at 0 and keep ``clk`` at 115 MHz or
+   slower.
+2. Raise ``mbist_start`` and keep it high. The block stops taking input at
+   the end of the packet in progress, hands over every LLR of the bursts it
+   holds and waits for its centroid store, so the stream sides must keep
+   moving until then.
+3. Wait for ``mbist_done``. In an idle block it rises 11,784 cycles after
+   the first edge that samples ``mbist_start`` high, 102.5 us at 8.70 ns.
+   Output backpressure and bursts still in the block delay it by the time
+   they take to drain.
+4. Read ``mbist_fail``: 0 when all seven macros passed.
+5. To find the failing macro, unload the scan chains before any reset
+   (``scan_en`` and ``test_mode`` high, 25 MHz), and read the fail flags at
+   the positions given in ``scan_flags.tsv`` and below. A flag is 1 for a
+   macro that failed.
+6. Drop ``mbist_start``. ``mbist_done`` and ``mbist_fail`` fall at the next
+   edge.
+7. Reset the block and write CTRL, KNOWN and the four centroid sets again
+   before the next burst, because a run leaves every SRAM's contents
+   undefined.
+
+A reset during a run ends it and clears the flags. If ``mbist_start`` is
+still high after the reset, a new run starts once the block is quiet.
+
+The flags' places in the chains are listed below, from run r25's scan map.
+The shift clocks count the clocks of an unload before the flag appears at
+the chain's ``scan_out``.
+
+.. begin generated: flags
+
+.. end generated: flags
+
+During a run all seven macros are accessed on every cycle of the March
+sequence. Its power, with the activity of the testbench's clean run, is
+given in section 4. The sequencer and the collars are clock gated outside
+a run and add no power to the workload.
 
 10. Placement
 =============

@@ -189,6 +189,12 @@ for line in read(os.path.join(handoff, "scan_summary.tsv")).splitlines()[1:]:
     chain_rows.append((chain, "``%s``" % scan_in, "``%s``" % scan_out, length,
                        "``%s``" % first.replace("\\", ""), "``%s``" % last.replace("\\", "")))
 
+# ---------------------------------------------------------------- memory test flags
+flag_rows = []
+for line in read(os.path.join(handoff, "scan_flags.tsv")).splitlines()[1:]:
+    flag, memory, instance, chain, position, unload_shift = line.split("\t")
+    flag_rows.append(("``%s.fail_q``" % memory, "``%s.u_macro``" % memory, chain, position, unload_shift))
+
 # ---------------------------------------------------------------- blocks
 source = "Figures of run %s, generated from its hand-off views (make integration-tables)." % label
 blocks = {
@@ -199,6 +205,7 @@ blocks = {
                        insertion_rows),
     "budgets": table(("Group", "Budget (ns)", "Period (ns)", "Setup slack, slow (ns)", "Hold slack, fast (ns)"), budget_rows),
     "chains": table(("Chain", "In", "Out", "Length", "First register", "Last register"), chain_rows),
+    "flags": table(("Flag", "Macro", "Chain", "Position", "Shift clocks to scan_out"), flag_rows),
 }
 
 text = read(notes)
