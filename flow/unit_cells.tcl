@@ -7,7 +7,13 @@ set odb_file [expr {[info exists ::env(UNIT_ODB)] ? $::env(UNIT_ODB) : "$results
 read_db $odb_file
 set block [ord::get_db_block]
 
+# The memory test collars sit inside the SRAM wrappers of u_buf and
+# u_cstore, and are counted apart, with the logic that drives a macro's
+# test inputs
 proc unit_of {name} {
+  if {[regexp {^u_(buf[.]u_bank_[ab][0-2]|cstore[.]u_sram)[.]} $name] && ![regexp {[.]u_macro$} $name]} {
+    return collars
+  }
   if {[regexp {^(u_[a-z_]+)[.]} $name -> unit]} {
     return $unit
   }
@@ -31,10 +37,14 @@ foreach inst [$block getInsts] {
 # that it drives; cells that reach only ports count as top.
 for {set index 0} {$index < [llength $queue]} {incr index} {
   set inst  [lindex $queue $index]
-  set label [dict get $unit [$inst getName]]
+  set owner [dict get $unit [$inst getName]]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
       continue
+    }
+    set label $owner
+    if {[[$inst getMaster] isBlock] && [string match A_BIST_* [[$iterm getMTerm] getName]]} {
+      set label collars
     }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
