@@ -527,6 +527,12 @@ its slice array lie in the middle column, between the keep-out and the north
 edge. The combiner and the output FIFO lie between the two east pairs,
 beside the east ports.
 
+The memory test's sequencer lies under the north edge, below its three
+ports, which stand at the east end of the north group. Each collar's
+registers that drive its macro's test inputs lie in the three rows in front
+of the macro's pin edge. Both are fixed there for global placement only and
+are legalized with the rest of the logic afterwards.
+
 The plan's first arrangement stacked two macros back to back at each of the
 west and east edges. Global routing did not converge on it (runs r05 and
 r06), because each stack blocks Metal2 to Metal4 and stood flush with the
