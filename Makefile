@@ -99,9 +99,13 @@ synth-units: $(SRAM_LIBS)
 unit-cells:
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/unit_cells.tcl 2>&1 | tee $(WORK_HOME)/unit_cells.log
 
+# LAYOUT_ODB and LAYOUT_IMAGE choose another database and picture
+LAYOUT_ODB   ?= $(RESULTS)/3_place.odb
+LAYOUT_IMAGE ?= build/layout_placed.png
+
 layout-image:
-	RESULTS_DIR=$(RESULTS) LAYOUT_BOXES=$(WORK_HOME)/layout_boxes.txt $(OPENROAD) flow/layout_image.tcl
-	LAYOUT_BOXES=$(WORK_HOME)/layout_boxes.txt LAYOUT_IMAGE=build/layout_placed.png \
+	RESULTS_DIR=$(RESULTS) LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_BOXES=$(WORK_HOME)/layout_boxes.txt $(OPENROAD) flow/layout_image.tcl
+	LAYOUT_BOXES=$(WORK_HOME)/layout_boxes.txt LAYOUT_IMAGE=$(LAYOUT_IMAGE) \
 	  klayout -zz -r flow/layout_image.py
 
 check-placed:

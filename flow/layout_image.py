@@ -18,6 +18,7 @@ styles = {
     "macro":   (6, 0x909090, 0x303030, 0),
     "keepout": (7, 0xffd070, 0xc08000, 5),
     "pin":     (8, 0x008000, 0x008000, 0),
+    "test":    (9, 0xf08000, 0xf08000, 0),
 }
 
 layout = pya.Layout()
@@ -34,7 +35,7 @@ with open(boxes_file) as handle:
 view = pya.LayoutView()
 view.show_layout(layout, True)
 view.clear_layers()
-for kind in ["die", "core", "strap", "cell", "slice", "macro", "keepout", "pin"]:
+for kind in ["die", "core", "strap", "cell", "slice", "test", "macro", "keepout", "pin"]:
     layer, fill, frame, dither = styles[kind]
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layer}/0@1"

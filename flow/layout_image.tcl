@@ -20,6 +20,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[regexp {^u_(acs_(fwd|bwd)[.]metric_q|bmu_(fwd|bwd)[.]bm_q)} [$inst getName]]} {
     set kind slice
+  } elseif {[regexp {^u_(mbist[.]|(buf[.]u_bank_[ab][0-2]|cstore[.]u_sram)[.])} [$inst getName]]} {
+    set kind test
   } elseif {[regexp {^sg13g2_(fill|decap)} [$master getName]]} {
     continue
   } else {
