@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay scan-shift reset-xcheck mbist-netlist mbist-power bist-timing clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay eco-resume scan-shift reset-xcheck mbist-netlist mbist-power bist-timing clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -132,6 +132,11 @@ bist-timing:
 	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(WORK_HOME)/handoff FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/bist_timing.tcl \
 	  > $(WORK_HOME)/bist_timing.log 2>&1 || { tail -5 $(WORK_HOME)/bist_timing.log; exit 1; }
 	grep '^BIST-TIMING' $(WORK_HOME)/bist_timing.log
+
+# Route step resumed at its ECO from the database saved before it, after
+# a crash of the router there
+eco-resume: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=flow/eco_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 
 # Clock tree by level and kind, hold-repair cells by path class
 clock-report:
