@@ -421,11 +421,10 @@ The findings below were raised against the plan of the memory test of
 release 2.0 before its RTL was written. They were worked from the
 requirements, the plan, the specification, constraints and RTL of release
 1.1, and the kit's SRAM datasheets, models and Liberty. Each is given with
-its failing case, the fix and the test or run that covers it. The
-memory-test runs of the testbench are planned and have not run yet. Until
-they have, the RTL was run in a directed simulation outside the testbench,
-with the kit's functional SRAM models, and its results are given where it
-covers a case.
+its failing case, the fix and the test or run that covers it. Before the
+testbench's memory-test runs existed, the RTL was also run in a directed
+simulation outside the testbench, with the kit's functional SRAM models,
+and its results are kept where it covers a case.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +449,12 @@ covers a case.
      - directed simulation: clean runs on all seven macros, ``mbist_fail``
        low and ``mbist_done`` at S + 11,782; read bit 37 of ``u_bank_a2``
        (not in use) held at 1, and read bit 2 of the centroid SRAM held at
-       0, each raised that macro's flag alone; planned: memory-test runs of
-       the testbench with every fault class on every macro
+       0, each raised that macro's flag alone; testbench run
+       ``test=mbist_faults``: clean runs done at 11,784 edges with
+       ``mbist_fail`` low, and each of seven fault classes on each macro
+       (an unused bit among them) raising ``mbist_fail``; ``make
+       mbist-netlist`` on r25's final netlist unloads the flags (run
+       record r25)
    * - M2
      - high
      - After reset the centroid store loads set 0 (12 reads) while
@@ -467,8 +470,10 @@ covers a case.
        edges after the release, after the load of set 0; a request during a
        packet that wrote set 0 started after the reload; a reset in a run
        ended it and the held request ran again; no access on any macro met
-       one of 161 changes of ``A_BIST_EN``; planned: the same cases in the
-       testbench, with an assertion of the rule on every macro
+       one of 161 changes of ``A_BIST_EN``; testbench run ``test=mbist``:
+       the same cases, with the SRAM models asserting the rule on every
+       macro outside reset, both ports idle in scan shift and ``A_MEN`` low
+       in reset
    * - M3
      - high
      - The flow's SRAM clock steps took only ``A_CLK`` off the tree and gave
@@ -480,10 +485,12 @@ covers a case.
      - Both clock pins of each macro share one net and one early branch
        through the flow (specification, sections 2.1 and 10.7), and the
        routed check's SRAM clock item judges both pins.
-     - planned, not run: the routed check's SRAM clock item over both pins
-       of all seven macros on the first routed run of this release, with a
-       planted fault that puts one macro's ``A_BIST_CLK`` on a leaf net of
-       the register tree; hold cells on the BIST inputs counted
+     - run r25: both pins of every macro on one branch with one arrival
+       (``FLW-0973``), the routed check's SRAM clock item over all 14 pins,
+       sign-off's fault ``routed_sram_bist_clock_tree`` (one macro's
+       ``A_BIST_CLK`` on a leaf net of the register tree), and the hold
+       cells on the BIST interface counted by ``make hold-report`` (run
+       record r25)
    * - M4
      - high
      - A request after symbol k < N-1 of a burst held ``s_axis_tready`` low
@@ -498,8 +505,8 @@ covers a case.
        (8 symbols taken, 8 LLRs handed over before the run), during a
        4-beat configuration packet (4 beats taken) and under 200 cycles of
        output backpressure; each run passed, and the LLR values were not
-       compared; planned: the same cases in the testbench, every LLR
-       compared with the model
+       compared; testbench run ``test=mbist``: the same cases with every
+       LLR compared with the model before and after the run
    * - M5
      - medium
      - The plan put the three ports under the north rule alone. The
@@ -512,5 +519,5 @@ covers a case.
        the r25 synthesis: with release 1.1's ``func`` constraints it fails
        (1 input port without input delay, 2 output ports without output
        delay, 3 unconstrained endpoints), with the ports in the north
-       groups it passes in both modes; planned: sign-off's constraint items
-       in both modes
+       groups it passes in both modes; sign-off on r25: sdc, constrained
+       and exceptions pass in both modes

@@ -70,6 +70,8 @@ r23    6      routed,      56,235       +0.113    0.000     +0.099    0      0  
               extracted
 r24    6      routed,      56,227       +0.113    0.000     +0.092    0      0           840,760
               extracted
+r25    6      routed,      57,856       -0.053    -0.053    +0.074    0      0           875,949
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -149,7 +151,12 @@ clocks item, ``r23_closure.rst``). Area leaves out r23's 103,799 decap
 cells. Run r24 is commit ``c721607`` from an empty build folder (the
 route-step ECO trims the routed clock band first); its row is sign-off's
 reading, and it is the layout of release 1.1 (``r24_closure.rst``,
-``release_1_1.rst``). Area leaves out its 103,813 decap cells.
+``release_1_1.rst``). Area leaves out its 103,813 decap cells. Run r25 is
+commit ``b96859c`` from an empty build folder with the memory test of
+release 2.0, its route step resumed at the ECO after a router crash
+(``make eco-resume``, ``211c65b``); its row is sign-off's reading
+(SIGNOFF FAIL, ``r25_memory_test.rst``). Area leaves out its 100,888
+decap cells.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -185,5 +192,6 @@ Record                                  Decision
                                         trials r22t, runs r22, r22e and r23
 ``r24_closure.rst``                     route-step trim of the routed clock band; run r24
 ``release_1_1.rst``                     release record of r24
+``r25_memory_test.rst``                 memory test of release 2.0, first routed run r25
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

@@ -7,37 +7,51 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r24](runs/layout_r24.png)
+![Layout of run r25](runs/layout_r25.png)
 
-The picture shows the final database of run r24 on the fixed outline
-(made by `flow/layout_image.tcl` and `flow/layout_image.py`): SRAM macros
-in grey, the monitor keep-out hatched, the slice-placed state-metric and
-branch-metric registers in red, standard cells in blue without fill and
-decap cells, and TopMetal1 straps.
+The picture shows the final database of run r25 on the fixed outline
+(made by `make layout-image`): SRAM macros in grey, the monitor keep-out
+hatched, the slice-placed state-metric and branch-metric registers in red,
+the memory test's sequencer and collar registers in orange, standard cells
+in blue without fill and decap cells, and TopMetal1 straps.
 
-**Status: release 1.1 (run r24) is signed off: `signoff run --release`
-ended SIGNOFF PASS on r24 with the committed views and figures, and every
-own check passes, the register clock band among them.** Release 1.1 is
-commit `2616141`, the one that carries `runs/release_1_1.rst`; release
-1.0 (commit `40c980c`, run r19) is the one before it. Run r24 is commit `c721607` in a clean checkout with an
-empty build folder (`make signoff` with `--record`, 14 threads, 04:21 to
-06:18 UTC to GDS, 07:09 with sign-off and own checks), with the layout
-changes of this revision: a copy of each clock gate beside each placed
-group of its registers, a smaller tree (1,736 buffers, was 2,454), a
-route-step ECO that trims the routed clock band before its repairs,
-estimates the nets it makes and leaves antenna diodes out of the fanout,
-decap cells in every free site (103,813 cells, 1.27 mm2, about 4.75 nF),
-and hand-off netlists with every cell that holds a device
-(`runs/r24_closure.rst`). The views and `runs/signoff.csv` are r24's,
-committed after its run; that run's own sign-off therefore failed
-`rebuilt` (r23's views were committed then) and `clocks` (on r23's
-pending row, whose item now passes), and passed every other check. The
-figures below come from r24 unless the table names another run. The RTL
-is frozen from `73ef0fc`.
+**Status: release 1.1 (run r24) is the signed-off release. Release 2.0,
+which adds a memory built-in self-test of the seven SRAMs (specification
+section 10.2), is in progress and not signed off.** Release 1.1 is commit
+`2616141`, the one that carries `runs/release_1_1.rst`; `signoff run
+--release` ended SIGNOFF PASS on r24 with its committed views and
+figures, and every own check passed. Release 1.0 is commit `40c980c`
+(run r19).
 
-To rebuild release 1.0: `git checkout 40c980c` and `make signoff` in a
-clean checkout with an empty build folder (the layout of r19; its target
-exits 1 on the own clock band, as its record says).
+Release 2.0's RTL (frozen from `78d8eef`), testbench, constraints and
+flow are on main. Its first routed run, r25 (commit `b96859c` from an
+empty build folder, route step resumed with `make eco-resume` after the
+detailed router crashed; `runs/r25_memory_test.rst`), is not signed off:
+sign-off fails setup by 0.053 ns on a bank's read data into its collar's
+compare register, recovery by 0.109 ns at the reset synchronizer, and
+fanout on one clock buffer (16 loads, limit 8), besides `rebuilt` and
+`record` (release 1.1's views and figures were committed then). The
+figures below come from r24 unless a row names r25. The views in `views/`
+are r25's.
+
+To rebuild release 1.1 or 1.0: `git checkout 2616141` (or `40c980c`) and
+`make signoff` in a clean checkout with an empty build folder.
+
+Release 2.0's memory test, as measured so far:
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r25 |
+| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r25 |
+| Requests during traffic, reset, scan shift | LLRs bit-exact, enable rule held | every case of the bench passes, with the SRAM models' assertions | bench `test=mbist` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r25 |
+| Setup, func, slow corner | >= 0 | -0.053 ns (bank read data to a collar compare register) | r25, signoff |
+| Recovery, func, slow corner | >= 0 | -0.109 ns (`rst_n` to the reset synchronizer) | r25, signoff |
+| Hold | >= 0 | +0.074 ns (fast corner) | r25, signoff |
+| Fanout | 8 | one clock buffer with 16 loads | r25, signoff |
+| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.601 to 0.856 ns | r25, own routed check |
+| Placed cells, utilization | 52% | 57,856 cells, 52.2% routed | r25, own routed check |
+| Power, workload | | 97.59 mW (clock tree 14.87 mW) | r25, signoff |
 
 ## Targets and measured results
 
@@ -76,16 +90,24 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- The planned size of about 32,000 cells is not met (56,227 routed at
-  BM_W = 6, the smallest allowed width).
-- The SRAMs have no test path inside the block: their BIST ports are
-  tied off (integration notes, section 9).
-- `make signoff` has not been run from an empty build folder on the
-  release commit: on r24's own commit it failed only `rebuilt` and
-  `clocks`, as the status above says, and on the release commit in
-  r24's build folder (stages up to date; views, sign-off and own checks
-  run again) it exited 0 with SIGNOFF PASS (`runs/release_1_1.rst`,
-  section 1).
+- Release 2.0 is not signed off. Run r25 misses setup by 0.053 ns (a
+  collar's compare register, clocked 0.2 to 0.5 ns before the registers
+  that its SRAM's early branch is timed against), recovery by 0.109 ns at
+  the reset synchronizer, the fanout limit on one split clock-gate buffer,
+  the own input-diode item (5 of 35 gates) and the view check's setup of
+  `rst_n` and `test_mode` (model 0.5 to 0.9 ns later than the layout);
+  causes and planned fixes in `runs/r25_memory_test.rst`, sections 3 and 4.
+- Sign-off's faults for the view and routed checks could not run on r25,
+  since both checks fail on the clean copy.
+- The detailed router crashed once at the end of r25's route step and the
+  route step was resumed (`make eco-resume`), so r25 does not repeat from
+  an empty folder.
+- `make drc-extra` has not run on a layout with the memory test, and power
+  during a memory test run (`make mbist-power`) is not yet recorded.
+- The planned size of about 32,000 cells is not met (57,856 routed in
+  r25, 56,227 in r24, at BM_W = 6, the smallest allowed width).
+- Mutant draws other than sign-off's default leave two survivors in the
+  memory test's neighbourhood (verification plan, section 7).
 
 ## Tools
 
@@ -112,6 +134,12 @@ Verilator, KLayout and Python 3.
 | `make hold-report` | hold-repair cells by path class |
 | `make eco-replay` | the route-step ECO replayed on its saved database, up to the router |
 | `make drc-extra` | one drc run with the kit's extra rule decks, on the release GDS |
+| `make scan-shift`, `make reset-xcheck` | final netlist: shift through every chain, controls known after reset |
+| `make mbist-netlist` | final netlist: memory test runs, clean and with a fault on each macro, fail flags unloaded through the chains |
+| `make mbist-power` | sign-off's power check with the activity of a clean memory test run |
+| `make bist-timing` | worst memory test paths per class and corner on the routed design |
+| `make eco-resume` | the route step's ECO run again from its saved database, after a router crash |
+| `make layout-image` | the layout picture (`LAYOUT_ODB`, `LAYOUT_IMAGE`) |
 
 The test command is `make ci`, which `.ci/run` calls.
 
