@@ -15,11 +15,12 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r24
-(``6_final.odb`` of the base flow). Tables marked as generated are written
-by ``make integration-tables`` from the views of the run named in them,
-and are refreshed with the views of each new run. Figures in the text that
-carry the label r24 are refreshed by hand.
+The figures below are taken from the hand-off views of run r25
+(``6_final.odb`` of the base flow), the first routed run of release 2.0,
+which is not signed off. Tables marked as generated are written by
+``make integration-tables`` from the views of the run named in them, and
+are refreshed with the views of each new run. Figures in the text that
+carry the label r25 are refreshed by hand.
 
 2. Views
 ========
@@ -63,8 +64,8 @@ their subcircuits are empty and LVS extracts no device from them. The kit
 has no tap or endcap cells. The netlist without supply pins
 (``mummichog_eq.v``) holds the same cells except the decap cells, which
 have no signal pin. It keeps the antenna diodes, whose pins the SPEF files
-name. In run r24 the supply netlist holds 160,047 instances, 103,813 of
-them decap cells, the netlist without supply pins 56,234, and 29,184
+name. In run r25 the supply netlist holds 158,751 instances, 100,888 of
+them decap cells, the netlist without supply pins 57,863, and 28,226
 fill cells are left out of both.
 
 Each timing model is written in a session with its corner alone, with no
@@ -80,7 +81,7 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r24, generated from its hand-off views (make integration-tables).
+Figures of run r25, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
@@ -101,7 +102,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r24, generated from its hand-off views (make integration-tables).
+Figures of run r25, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -120,6 +121,9 @@ Port                  Dir     Bits  Edge   Layer   Place (um)
 ``status_idle``       output  1     north  Metal2  1114.08
 ``status_len_error``  output  1     north  Metal2  1115.04
 ``scan_out``          output  8     north  Metal2  1116.00 to 1122.72
+``mbist_start``       input   1     north  Metal2  1123.68
+``mbist_done``        output  1     north  Metal2  1124.64
+``mbist_fail``        output  1     north  Metal2  1125.60
 ``s_axis_tvalid``     input   1     west   Metal3  786.66
 ``s_axis_tready``     output  1     west   Metal3  787.50
 ``s_axis_tlast``      input   1     west   Metal3  788.34
@@ -138,7 +142,7 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r24, generated from its hand-off views (make integration-tables).
+Figures of run r25, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
@@ -155,7 +159,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.211% on either rail in run r24, with
+The static drop inside the block was at most 0.135% on either rail in run r25, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -184,14 +188,14 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r24, generated from its hand-off views (make integration-tables).
+Figures of run r25, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
 ===============  =============  ===========  =========  ============================
-slow_1p08V_125C  1.697          3.057        2.819      2.678 / 2.960
-typ_1p20V_25C    1.085          1.989        1.754      1.666 / 1.842
-fast_1p32V_m40C  0.752          1.372        1.169      1.111 / 1.228
+slow_1p08V_125C  1.945          3.208        3.067      2.914 / 3.221
+typ_1p20V_25C    1.240          2.069        1.906      1.811 / 2.001
+fast_1p32V_m40C  0.857          1.402        1.269      1.206 / 1.333
 ===============  =============  ===========  =========  ============================
 
 .. end generated: insertion
@@ -201,10 +205,10 @@ registers lie one mean insertion behind it, so the pin is reached that
 much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
-the chip's tree must balance four sinks of about 2.8 ns of insertion at
-the slow corner (r24) against its own registers. Inside the block the
-register clock pins spread over 0.86 ns at the slow corner in r24, all
-within 0.50 ns of their mean, and the port registers lie within 0.32 ns
+the chip's tree must balance four sinks of about 3.1 ns of insertion at
+the slow corner (r25) against its own registers. Inside the block the
+register clock pins spread over 0.81 ns at the slow corner in r25, all
+within 0.50 ns of their mean, and the port registers lie within 0.39 ns
 of the port registers' mean (sign-off's band is 0.5 ns).
 
 7. Port timing
@@ -223,26 +227,29 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r24, generated from its hand-off views (make integration-tables).
+Figures of run r25, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
 ===================  ===========  ===========  ======================  =====================
-west inputs, func    3.50         8.70         +2.537                  +0.425
-west output, func    3.50         8.70         +4.311                  +0.314
-east input, func     4.35         8.70         +0.598                  +0.561
-east outputs, func   4.35         8.70         +2.822                  +0.318
-north outputs, func  4.35         8.70         +2.907                  +0.234
-every input, shift   10.00        40.00        +22.051                 +0.249
-every output, shift  10.00        40.00        +28.472                 +0.234
+west inputs, func    3.50         8.70         +2.495                  +0.222
+west output, func    3.50         8.70         +4.257                  +0.378
+east input, func     4.35         8.70         +0.899                  +0.522
+east outputs, func   4.35         8.70         +2.946                  +0.316
+north input, func    4.35         8.70         +2.600                  +0.353
+north outputs, func  4.35         8.70         +2.844                  +0.207
+every input, shift   10.00        40.00        +23.393                 +0.222
+every output, shift  10.00        40.00        +28.494                 +0.207
 ===================  ===========  ===========  ======================  =====================
 
 .. end generated: budgets
 
-Sign-off times the same budgets on the flat layout with 5% derates, and
-its worst figures in run r24 were +0.113 ns setup and +0.092 ns hold
-over all corners and modes. The models pass the views check against flat
-timing in r24 (section 11).
+Sign-off times the same budgets on the flat layout with 5% derates. In
+run r25 its worst figures were -0.053 ns setup (inside the block, a
+memory test compare register), -0.109 ns recovery (``rst_n`` to the reset
+synchronizer) and +0.074 ns hold over all corners and modes. The models
+fail the views check on the setup of ``rst_n`` and ``test_mode`` in r25
+(section 11).
 
 8. Reset
 ========
@@ -266,19 +273,19 @@ order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r24, generated from its hand-off views (make integration-tables).
+Figures of run r25, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register
 =====  ==============  ===============  ======  =====================================================  =====================================================
-0      ``scan_in[0]``  ``scan_out[0]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[0]$_DFF_P_``    ``u_buf.g_capture[0].g_macro[0].part_q[17]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[28]$_DFF_P_``   ``u_buf.g_capture[0].g_macro[0].part_q[39]$_DFF_P_``
-2      ``scan_in[2]``  ``scan_out[2]``  619     ``u_buf.g_capture[0].g_macro[0].part_q[45]$_DFF_P_``   ``u_bmu_fwd.centroids[89]$_DFF_PN0_``
-3      ``scan_in[3]``  ``scan_out[3]``  618     ``g_bmu_sample[3].sample_q_q[1]$_DFFE_PP_``            ``g_bmu_sample[3].sample_i_q[2]$_DFFE_PP_``
-4      ``scan_in[4]``  ``scan_out[4]``  618     ``u_bmu_fwd.centroids[473]$_DFF_PN0_``                 ``u_buf.alpha_q[59]$_DFF_P_``
-5      ``scan_in[5]``  ``scan_out[5]``  618     ``u_buf.alpha_q[62]$_DFF_P_``                          ``smp_q_q[1]$_DFFE_PP_``
-6      ``scan_in[6]``  ``scan_out[6]``  618     ``u_buf.g_capture[0].g_macro[2].part_q[150]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[146]$_DFF_P_``
-7      ``scan_in[7]``  ``scan_out[7]``  618     ``u_buf.alpha_q[142]$_DFF_P_``                         ``u_llr.forward_sum_q[9]$_DFF_PN0_``
+0      ``scan_in[0]``  ``scan_out[0]``  649     ``u_buf.g_capture[0].g_macro[0].part_q[10]$_DFF_P_``   ``u_buf.g_capture[0].g_macro[0].part_q[23]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  649     ``u_buf.u_bank_a0.masked_q$_DFF_P_``                   ``u_buf.u_bank_a0.access_q$_DFF_PN0_``
+2      ``scan_in[2]``  ``scan_out[2]``  649     ``u_buf.u_bank_a0.compare_q[7]$_DFF_PN0_``             ``u_bmu_fwd.centroids[268]$_DFF_PN0_``
+3      ``scan_in[3]``  ``scan_out[3]``  649     ``u_buf.alpha_q[38]$_DFF_P_``                          ``u_mbist.address_q[3]$_DFFE_PP_``
+4      ``scan_in[4]``  ``scan_out[4]``  648     ``u_mbist.access_q$_DFFE_PN0P_``                       ``u_mbist.element_q[0]$_SDFFE_PP0P_``
+5      ``scan_in[5]``  ``scan_out[5]``  648     ``smp_q_q[0]$_DFFE_PP_``                               ``u_buf.alpha_q[12]$_DFF_P_``
+6      ``scan_in[6]``  ``scan_out[6]``  648     ``u_buf.g_capture[0].g_macro[2].part_q[145]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[143]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  648     ``u_buf.u_bank_a2.masked_q$_DFF_P_``                   ``u_buf.u_bank_a2.value_q$_DFF_P_``
 =====  ==============  ===============  ======  =====================================================  =====================================================
 
 .. end generated: chains
@@ -337,12 +344,28 @@ the chain's ``scan_out``.
 
 .. begin generated: flags
 
+Figures of run r25, generated from its hand-off views (make integration-tables).
+
+==========================  ===========================  =====  ========  ========================
+Flag                        Macro                        Chain  Position  Shift clocks to scan_out
+==========================  ===========================  =====  ========  ========================
+``u_buf.u_bank_a0.fail_q``  ``u_buf.u_bank_a0.u_macro``  1      637       11
+``u_buf.u_bank_a1.fail_q``  ``u_buf.u_bank_a1.u_macro``  7      275       372
+``u_buf.u_bank_a2.fail_q``  ``u_buf.u_bank_a2.u_macro``  7      14        633
+``u_buf.u_bank_b0.fail_q``  ``u_buf.u_bank_b0.u_macro``  2      19        629
+``u_buf.u_bank_b1.fail_q``  ``u_buf.u_bank_b1.u_macro``  7      311       336
+``u_buf.u_bank_b2.fail_q``  ``u_buf.u_bank_b2.u_macro``  7      39        608
+``u_cstore.u_sram.fail_q``  ``u_cstore.u_sram.u_macro``  1      332       316
+==========================  ===========================  =====  ========  ========================
+
 .. end generated: flags
 
 During a run all seven macros are accessed on every cycle of the March
-sequence. Its power, with the activity of the testbench's clean run, is
-given in section 4. The sequencer and the collars are clock gated outside
-a run and add no power to the workload.
+sequence. With the activity of the testbench's clean run the block takes
+63.9 mW at the typical corner in run r25, 48.6 mW of it in the SRAMs,
+against 97.6 mW in the workload (``make mbist-power``, sign-off's power
+check, glitch power left out). The sequencer and the collars are clock
+gated outside a run, and in the workload the sequencer takes 8.5 uW.
 
 10. Placement
 =============
@@ -383,12 +406,16 @@ Metal5 and the TopMetal1 cover. Last, it compares the instance names and
 masters of both netlists with the database's cells that contain a device,
 by the rule of section 2.
 
-On r24 every item passed. The netlists first handed off from r19 lacked the 317
+On r25 every item passed except the setup of ``rst_n`` and ``test_mode``,
+which the models give 0.48 to 0.90 ns later than the flat layout at the
+three corners, and ``scan_flags`` found the seven fail flags where the scan
+map puts them. On r24 every item passed. The netlists first handed off from r19 lacked the 317
 antenna diodes and fail the netlist items. Written again from the same
 database, they pass. A copy of the views with a setup 0.25 ns late in the
-slow model, one input pin on Metal4 and one antenna diode taken out of the
-supply netlist made the check fail on exactly those three items
-(``tests/cases/check_views_bad/run.sh``). The numeric constraints
+slow model, one input pin on Metal4, one antenna diode taken out of the
+supply netlist and two fail flags swapped in the scan map make the check
+fail on those four items (``tests/cases/check_views_bad/run.sh``, run on
+r25's views: the slow setup item fails on the clean views too). The numeric constraints
 gave the same slack on every port as the sign-off constraints, within
 0.5 ps, at the slow corner in ``func`` mode. They were not compared in the
 other corners and modes.

@@ -52,6 +52,7 @@ Release 2.0's memory test, as measured so far:
 | Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.601 to 0.856 ns | r25, own routed check |
 | Placed cells, utilization | 52% | 57,856 cells, 52.2% routed | r25, own routed check |
 | Power, workload | | 97.59 mW (clock tree 14.87 mW) | r25, signoff |
+| Power, memory test run | reported | 63.92 mW (SRAMs 48.58 mW), typical corner | r25, `make mbist-power` |
 
 ## Targets and measured results
 
@@ -102,8 +103,8 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 - The detailed router crashed once at the end of r25's route step and the
   route step was resumed (`make eco-resume`), so r25 does not repeat from
   an empty folder.
-- `make drc-extra` has not run on a layout with the memory test, and power
-  during a memory test run (`make mbist-power`) is not yet recorded.
+- `make drc-extra` has not run on a layout with the memory test, and IR
+  drop has not been computed with the memory test's activity.
 - The planned size of about 32,000 cells is not met (57,856 routed in
   r25, 56,227 in r24, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
