@@ -461,10 +461,12 @@ the faulty macro must be set and every other flag clear, and no flag may be
 set in the clean run. This is the only test that shows which collar found a
 fault.
 
-The test has not been run on a routed netlist of release 2.0. It was run
-with ``flow/netlist_sim.sh mbist``, the command behind the make target, on
-the netlist of this RTL after the first global placement step, with the scan
-chains stitched (flow stage 3_1). The table gives the result of each run.
+The test ran in ``make signoff`` on the final netlist of run r25, with the
+cases of this plan. It was first run with ``flow/netlist_sim.sh mbist``,
+the command behind the make target, on the netlist of this RTL after the
+first global placement step, with the scan chains stitched (flow stage
+3_1), when the centroid macro's unused-bit fault still sat in word 57. On
+both netlists every run gave the result in the table.
 
 =======  ==================================================  ================
 Run      Fault                                               Flag set
@@ -480,7 +482,7 @@ clean    none                                                none
 =======  ==================================================  ================
 
 Each run printed ``MBIST PASS`` with ``mbist_done`` 11,784 edges after the
-request. A copy of the same netlist was then made with the data input of
+request. A copy of the placed netlist was then made with the data input of
 ``u_buf.u_bank_a2.fail_q`` tied low
 (``tests/cases/netlist_sim_bad/flag_stuck.sh``). On it run 16 failed with
 ``mbist_fail`` 0 and the a2 flag clear, and the test ended with
