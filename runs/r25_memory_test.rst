@@ -182,7 +182,13 @@ The causes, as read on the routed database with sign-off's extraction:
   (``hold9839``, ``sg13g2_dlygate4sd3_1``, 0.751 ns at the slow corner),
   which a hold repair added for their removal check, and which alone
   drives those two pins. With it the recovery check misses by 0.109 ns.
-  Why the removal check needed it in r25 and not in r24 is not read yet.
+  r24 had the same cell (``hold9245``, 0.657 ns) and met recovery by
+  0.363 ns. The check is the ``func`` SDC's 8.70 ns maximum delay from
+  ``rst_n``, whose input delay is taken from the register nearest the
+  clock mean: that clock arrives 0.26 ns later in r25 (3.221 ns against
+  2.960 ns), and the port to pin path is 0.19 ns longer (0.985 ns against
+  0.793 ns), with more wire on the port's and the delay cell's nets
+  (23.4 and 20.1 fF against 8.3 and 11.9 fF).
 * **Setup of ``rst_n`` and ``test_mode`` in the models.** Both ports now
   reach the synchronizer's test mux (``_172970_``), whose output, the
   synchronized reset, gates the functional ``A_MEN`` of every macro in this
