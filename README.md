@@ -29,10 +29,11 @@ empty build folder, route step resumed with `make eco-resume` after the
 detailed router crashed; `runs/r25_memory_test.rst`), is not signed off:
 sign-off fails setup by 0.053 ns on a bank's read data into its collar's
 compare register, recovery by 0.109 ns at the reset synchronizer, and
-fanout on one clock buffer (16 loads, limit 8), besides `rebuilt` and
-`record` (release 1.1's views and figures were committed then). The
-figures below come from r24 unless a row names r25. The views in `views/`
-are r25's.
+fanout on one clock buffer (16 loads, limit 8), besides `rebuilt`
+(release 1.1's views were committed then) and `faults` (the view and
+routed checks, which fail on the clean copy, could not be faulted). The
+figures in the second table come from r24 unless a row names r25. The
+views in `views/` and `runs/signoff.csv` are r25's.
 
 To rebuild release 1.1 or 1.0: `git checkout 2616141` (or `40c980c`) and
 `make signoff` in a clean checkout with an empty build folder.
