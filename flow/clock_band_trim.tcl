@@ -163,8 +163,8 @@ namespace eval ::eq_trim {
 # driver's input net (a lift). A change may be made when every register
 # below it arrives after the mean and stays within the early bar after
 # losing the change's gain, when no register below it lies below another
-# change of the round, and, for a lift, when the net that it joins keeps
-# within the fanout limit of 8.
+# change of the round, and when the net that takes its loads (a removal)
+# or its input (a lift) keeps within the fanout limit of 8.
 proc eq_clock_band_allowed {inst gain registers mean claimed} {
   set below [::eq_trim::sinks $inst $registers]
   if {![llength $below]} { return {} }
@@ -186,6 +186,10 @@ proc eq_clock_band_round {registers mean} {
     set choice {}
     foreach inst $cells {
       if {![::eq_trim::is_delay_buffer $inst]} { continue }
+      # its loads join its input net, which must stay within the limit
+      set in_net [[::eq_trim::clock_input_of $inst] getNet]
+      set out_net [[::eq_trim::output_of $inst] getNet]
+      if {[::eq_trim::input_count $in_net] - 1 + [::eq_trim::input_count $out_net] > 8} { continue }
       set gain [expr {[::eq_trim::arrival [::eq_trim::output_of $inst]]
                       - [::eq_trim::arrival [::eq_trim::clock_input_of $inst]]}]
       set allowed [eq_clock_band_allowed $inst $gain $registers $mean $claimed]

@@ -158,6 +158,9 @@ export EQ_FUNC_SDC            = constraints/func.sdc
 # mended with delay cells; 60 ps are kept in hand for the extraction.
 export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
+# rst_n's recovery bound is held this much tighter in the shift hold
+# round, for the routed wire (cts_repair.tcl, reset_delay.tcl; from r26)
+export EQ_RESET_RECOVERY_MARGIN ?= 0.40
 
 # ---------------------------------------------------------------- routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
@@ -188,6 +191,7 @@ ifeq ($(EQ_DRT_ECO),1)
 export POST_DETAIL_ROUTE_TCL   = flow/drt_eco.tcl
 export EQ_ECO_SETUP_MARGIN    ?= 0.10
 export EQ_ECO_HOLD_MARGIN     ?= 0.10
+export EQ_ECO_RESET_RECOVERY_MARGIN ?= 0.15
 # Delay buffers of the tree builder that pad only late registers on the
 # routed tree are removed at the start of the ECO (clock_band_trim.tcl,
 # from r23); EQ_CLOCK_BAND_TRIM = 0 leaves them

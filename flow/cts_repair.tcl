@@ -68,6 +68,10 @@ if {$eq_lift_on} {
   source flow/clock_lift.tcl
 }
 
+# ---------------------------------------------------------------- fanout limit on tree nets
+# No tree net keeps more than 8 loads (r25: one root buffer drove 16).
+source flow/clock_fanout.tcl
+
 # ---------------------------------------------------------------- SRAM clock branches
 set ::eq_sram_clock_lead $::env(EQ_SRAM_CLOCK_LEAD)
 source flow/sram_clock.tcl
@@ -75,6 +79,7 @@ source flow/sram_clock.tcl
 # ---------------------------------------------------------------- input diodes
 source flow/input_diodes.tcl
 detailed_placement
+source flow/input_diodes_fix.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- tree report
@@ -124,10 +129,20 @@ if {[info exists ::env(EQ_CTS_SRAM_HOLD_MARGIN)] && $::env(EQ_CTS_SRAM_HOLD_MARG
 # removal check at its two stages, which the func SDC drops. With the
 # bypass selected and that exception lifted, the timing of rst_n is the
 # shift SDC's (same port budget). Both are put back afterwards.
+# The func SDC's recovery bound on rst_n is held $::env(EQ_RESET_RECOVERY_MARGIN)
+# ns tighter during the round, so that its delay cells leave room for the
+# routed wire (r25: recovery -0.109 ns at sign-off behind a 0.751 ns
+# delay cell), and reset_delay.tcl then keeps the shortest delay cell on
+# that wire that meets removal.
 set_case_analysis 1 [get_ports test_mode]
 unset_path_exceptions -hold -from [get_ports rst_n]
+set_max_delay [expr {8.70 - $::env(EQ_RESET_RECOVERY_MARGIN)}] -ignore_clock_latency -from [get_ports rst_n]
 report_worst_slack -min
 repair_timing_helper -hold
+source flow/reset_delay.tcl
+set ::eq_reset_removal_margin $::env(HOLD_SLACK_MARGIN)
+eq_reset_delay
+set_max_delay 8.70 -ignore_clock_latency -from [get_ports rst_n]
 unset_case_analysis [get_ports test_mode]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -299,9 +299,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# shift: rst_n's removal at the synchronizer, with the recovery bound
+# held tighter during the round and the shortest sufficient delay cell
+# kept (reset_delay.tcl; r25 missed recovery by 0.109 ns)
 set_case_analysis 1 [get_ports test_mode]
 unset_path_exceptions -hold -from [get_ports rst_n]
+set_max_delay [expr {8.70 - $::env(EQ_ECO_RESET_RECOVERY_MARGIN)}] -ignore_clock_latency -from [get_ports rst_n]
 repair_timing -hold -hold_margin $hold_margin
+source flow/reset_delay.tcl
+set ::eq_reset_removal_margin $hold_margin
+eq_reset_delay
+set_max_delay 8.70 -ignore_clock_latency -from [get_ports rst_n]
 unset_case_analysis [get_ports test_mode]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -330,6 +338,7 @@ foreach inst [$eco_block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $firm { $inst setPlacementStatus FIRM }
+source flow/input_diodes_fix.tcl
 check_placement -verbose
 
 # ---------------------------------------------------------------- nets to route again

@@ -8,8 +8,9 @@
 # buffers along the way to the pin, lengthened or shortened until the
 # clock arrives $::eq_sram_clock_lead ns ahead of the mean clock arrival
 # of the registers that launch into the SRAM and capture its read data
-# (slow corner, placement parasitics). The lead stands in for most of the
-# SRAM input hold time (0.85 to 1.05 ns at the slow corner), so that
+# (slow corner, placement parasitics), and as far ahead of the earliest
+# register of the SRAM's memory-test collar where that is earlier. The
+# lead stands in for most of the SRAM input hold time (0.85 to 1.05 ns at the slow corner), so that
 # those inputs need few delay cells, and it is added to every read path.
 # The write paths give it up, and had over 4 ns to spare.
 
@@ -239,6 +240,22 @@ foreach sram $eq_srams {
   }
   set arrivals [lmap pin $registers { ::eq_sram_clock::arrival $pin }]
   set target [expr {[::eq_sram_clock::mean $arrivals] - $::eq_sram_clock_lead}]
+  # The collar's registers (the wrapper's own, beside the macro, on the
+  # collar's clock gate) take the read data through the 8-bit compare.
+  # In r25 the tree clocked them 0.2 to 0.5 ns before the mean of all
+  # registers, so the lead over them was 0.12 to 0.45 ns and the compare
+  # missed setup by 0.053 ns. The lead is kept over the earliest of them.
+  set wrapper [string range $name 0 [string last . $name]]
+  set collar {}
+  foreach pin $registers arrival $arrivals {
+    if {[string first $wrapper $pin] == 0} { lappend collar $arrival }
+  }
+  set collar_note ""
+  if {[llength $collar]} {
+    set earliest [tcl::mathfunc::min {*}$collar]
+    set collar_note [format ", collar %d registers from %.3f ns" [llength $collar] $earliest]
+    set target [expr {min($target, $earliest - $::eq_sram_clock_lead)}]
+  }
 
   # first chain: one buffer for every step of the way, spread evenly
   # along straight legs that go round the keep-out
@@ -306,7 +323,7 @@ foreach sram $eq_srams {
   set chain [concat $chain $extra]
   set now [::eq_sram_clock::arrival $name/A_CLK]
   set bist_now [::eq_sram_clock::arrival $name/A_BIST_CLK]
-  utl::info FLW 973 [format "%s: clock at %.3f ns (A_BIST_CLK %.3f ns) through %d buffers, target %.3f ns (%d registers at %.3f ns mean, lead %.2f ns)" \
+  utl::info FLW 973 [format "%s: clock at %.3f ns (A_BIST_CLK %.3f ns) through %d buffers, target %.3f ns (%d registers at %.3f ns mean%s, lead %.2f ns)" \
                        $name $now $bist_now [llength $chain] $target [llength $registers] \
-                       [::eq_sram_clock::mean $arrivals] $::eq_sram_clock_lead]
+                       [::eq_sram_clock::mean $arrivals] $collar_note $::eq_sram_clock_lead]
 }
