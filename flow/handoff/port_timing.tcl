@@ -35,21 +35,33 @@ set_output_delay 0 -clock clk [all_outputs]
 
 # ---------------------------------------------------------------- figures
 # Setup and hold that an input asks of the clock edge at clk, and the
-# latest and earliest clock-to-output at each output, in ns
+# latest and earliest clock-to-output at each output, in ns.
+# find_timing_paths gives one path for each path group: on the layout an
+# input such as rst_n or test_mode has one in the asynchronous group
+# (recovery at a reset pin) and one in clk (r25: setup of an SRAM's
+# A_MEN), and the worst of them is the figure. The first alone read
+# 0.85 ns short of the model's at the slow corner on r25.
 proc figure {port side} {
   if {[get_property $port direction] eq "input"} {
-    set path_end [lindex [find_timing_paths -from $port -path_delay $side] 0]
-    if {$path_end eq ""} {
+    set worst ""
+    foreach path_end [find_timing_paths -from $port -path_delay $side] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} {
       return none
     }
-    set slack [sta::time_sta_ui [$path_end slack]]
-    return [format "%.4f" [expr {$side eq "max" ? $::period - $slack : -$slack}]]
+    return [format "%.4f" [expr {$side eq "max" ? $::period - $worst : -$worst}]]
   }
-  set path_end [lindex [find_timing_paths -to $port -path_delay $side] 0]
-  if {$path_end eq ""} {
+  set extreme ""
+  foreach path_end [find_timing_paths -to $port -path_delay $side] {
+    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+    if {$extreme eq "" || ($side eq "max" ? $arrival > $extreme : $arrival < $extreme)} { set extreme $arrival }
+  }
+  if {$extreme eq ""} {
     return none
   }
-  return [format "%.4f" [sta::time_sta_ui [$path_end data_arrival_time]]]
+  return [format "%.4f" $extreme]
 }
 
 set handle [open $::env(VIEWS_OUT) w]
