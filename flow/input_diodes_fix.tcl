@@ -11,8 +11,11 @@
 # placement: each such gate gets a free legal site within 9 um of its
 # outline, found here row by row on the site grid, for a diode of the
 # port's net; a diode of that net that lies near no gate is moved there,
-# else a new one is made. A gate with no free site that near is reported
-# and left (the routed check's diodes item then fails).
+# else a new one is made. Where no site that near is free (trial t26 on
+# r25's placement: five gates), the nearest movable logic cell within
+# 9 um gives up its place to the diode and is legalized elsewhere, with
+# every other cell held where it is. A gate with neither is reported and
+# left (the routed check's diodes item then fails).
 
 namespace eval ::eq_diode_fix {
   variable block [ord::get_db_block]
@@ -77,6 +80,33 @@ namespace eval ::eq_diode_fix {
   }
 }
 
+# the nearest movable logic cell within reach of the gate, at least as
+# wide as a diode: not a clock-tree cell, diode, gate of an input port,
+# filler or tap, and not fixed
+proc ::eq_diode_fix::movable_cell {gate reach keep} {
+  variable block
+  variable master
+  set gbox [box $gate]
+  lassign $gbox gx0 gy0 gx1 gy1
+  set best {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $keep} { continue }
+    set m [$inst getMaster]
+    if {[$m getType] ne "CORE" || [$m getWidth] < [$master getWidth]} { continue }
+    set mname [$m getName]
+    if {[regexp {antenna|fill|decap|tap|lgcp} $mname]} { continue }
+    if {[regexp {^(clkbuf|delaybuf|clkleaf|clktrunk|clkload|clkfan|sramclk|input_diode)} [$inst getName]]} { continue }
+    set b [box $inst]
+    if {![near $b $gbox $reach]} { continue }
+    lassign $b x0 y0 x1 y1
+    set distance [expr {abs(($x0 + $x1) / 2 - ($gx0 + $gx1) / 2) + abs(($y0 + $y1) / 2 - ($gy0 + $gy1) / 2)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  lindex $best 1
+}
+
 proc eq_input_diodes_fix {} {
   set block $::eq_diode_fix::block
   set dbu $::eq_diode_fix::dbu
@@ -85,6 +115,9 @@ proc eq_input_diodes_fix {} {
   set moved 0
   set made 0
   set left {}
+  set movers {}
+  set took {}
+  set firm_diodes {}
   foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT"} { continue }
     set net [$port getNet]
@@ -115,11 +148,20 @@ proc eq_input_diodes_fix {} {
       }
       if {$covered} { continue }
       set site [::eq_diode_fix::free_site $gate $reach]
+      set displaced ""
       if {![llength $site]} {
-        lappend left [$port getName]:[$gate getName]
-        continue
+        set displaced [::eq_diode_fix::movable_cell $gate $reach [concat $gates $movers]]
+        if {$displaced eq ""} {
+          lappend left [$port getName]:[$gate getName]
+          continue
+        }
+        lassign [$displaced getLocation] x y
+        set orient [$displaced getOrient]
+        lappend movers $displaced
+        lappend took "[$displaced getName]>[$port getName]"
+      } else {
+        lassign $site x y orient
       }
-      lassign $site x y orient
       if {[llength $spare]} {
         set diode [lindex $spare 0]
         set spare [lrange $spare 1 end]
@@ -134,9 +176,23 @@ proc eq_input_diodes_fix {} {
       }
       $diode setOrient $orient
       $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
+      $diode setPlacementStatus [expr {$displaced eq "" ? "PLACED" : "FIRM"}]
+      if {$displaced ne ""} { lappend firm_diodes $diode }
     }
   }
-  utl::info FLW 1085 "input diodes after legalization: $moved moved and $made made beside bare gates[expr {[llength $left] ? ", no free site near [join $left {, }]" : ""}]"
+  # the displaced cells alone are legalized, every other cell held
+  if {[llength $movers]} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach diode $firm_diodes { $diode setPlacementStatus PLACED }
+  }
+  utl::info FLW 1085 "input diodes after legalization: $moved moved and $made made beside bare gates[expr {[llength $took] ? ", [llength $took] in the place of a cell moved away ([join $took {, }])" : ""}][expr {[llength $left] ? ", no site near [join $left {, }]" : ""}]"
 }
 eq_input_diodes_fix
