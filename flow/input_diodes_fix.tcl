@@ -118,6 +118,14 @@ proc eq_input_diodes_fix {} {
   set movers {}
   set took {}
   set firm_diodes {}
+  # no gate of any input port gives up its place
+  set port_gates {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} { continue }
+    foreach term [[$port getNet] getITerms] {
+      if {[$term isInputSignal]} { lappend port_gates [$term getInst] }
+    }
+  }
   foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT"} { continue }
     set net [$port getNet]
@@ -150,7 +158,7 @@ proc eq_input_diodes_fix {} {
       set site [::eq_diode_fix::free_site $gate $reach]
       set displaced ""
       if {![llength $site]} {
-        set displaced [::eq_diode_fix::movable_cell $gate $reach [concat $gates $movers]]
+        set displaced [::eq_diode_fix::movable_cell $gate $reach [concat $port_gates $movers]]
         if {$displaced eq ""} {
           lappend left [$port getName]:[$gate getName]
           continue
