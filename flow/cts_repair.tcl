@@ -141,7 +141,7 @@ report_worst_slack -min
 repair_timing_helper -hold
 source flow/reset_delay.tcl
 set ::eq_reset_removal_margin $::env(HOLD_SLACK_MARGIN)
-eq_reset_delay
+eq_reset_delay 1
 set_max_delay 8.70 -ignore_clock_latency -from [get_ports rst_n]
 unset_case_analysis [get_ports test_mode]
 set_false_path -hold -from [get_ports rst_n]
