@@ -12,7 +12,11 @@
 # Every delay cell on the wire from rst_n to the stages' RESET_B pins is
 # tried here with the kit's three delay cells, shortest first, and keeps
 # the first that gives removal at least $::eq_reset_removal_margin ns
-# (worst corner, timing as loaded); with none, the longest. Where the
+# (worst corner, timing as loaded); with none, the one whose worse of
+# removal and recovery (against the tighter bound) is best: in the ECO
+# replay on r25's routed database, removal read 0.015, 0.052 and 0.176 ns
+# and recovery 0.381, 0.296 and -0.017 ns for the three, against a
+# margin of 0.10 ns, and sg13g2_dlygate4sd2_1 is kept. Where the
 # wire has no delay cell and removal is short of that margin (the ECO
 # replay on r25's routed database, with the tighter recovery bound), one
 # is put in front of both pins and sized the same way. To be called
@@ -104,6 +108,7 @@ proc eq_reset_delay {{estimate 0}} {
     set old [[$inst getMaster] getName]
     set tried {}
     set choice ""
+    set best {}
     foreach master $masters {
       replace_cell [get_cells $name] $master
       if {$estimate} { estimate_parasitics -placement }
@@ -113,10 +118,15 @@ proc eq_reset_delay {{estimate 0}} {
         set choice $master
         break
       }
+      set worse [expr {min($removal, $recovery)}]
+      if {$best eq "" || $worse > [lindex $best 0]} {
+        set best [list $worse $master]
+      }
     }
     if {$choice eq ""} {
-      set choice [lindex $masters end]
+      set choice [lindex $best 1]
       replace_cell [get_cells $name] $choice
+      if {$estimate} { estimate_parasitics -placement }
     }
     utl::info FLW 1084 "reset delay $name: $old -> $choice ([join $tried {; }])"
   }
