@@ -12,7 +12,8 @@
 # Every delay cell on the wire from rst_n to the stages' RESET_B pins is
 # tried here with the kit's three delay cells, shortest first, and keeps
 # the first that gives removal at least $::eq_reset_removal_margin ns
-# (worst corner, timing as loaded); with none, the one whose worse of
+# (worst corner, timing as loaded) and meets the tighter recovery bound;
+# with none, the one whose worse of
 # removal and recovery (against the tighter bound) is best: in the ECO
 # replay on r25's routed database, removal read 0.015, 0.052 and 0.176 ns
 # and recovery 0.381, 0.296 and -0.017 ns for the three, against a
@@ -114,7 +115,7 @@ proc eq_reset_delay {{estimate 0}} {
       if {$estimate} { estimate_parasitics -placement }
       lassign [apply $measure $sta_pins] removal recovery
       lappend tried [format "%s removal %.3f recovery %.3f" $master $removal $recovery]
-      if {$removal >= $::eq_reset_removal_margin} {
+      if {$removal >= $::eq_reset_removal_margin && $recovery >= 0} {
         set choice $master
         break
       }
