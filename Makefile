@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay eco-resume scan-shift reset-xcheck mbist-netlist mbist-power bist-timing clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay eco-resume eco-final scan-shift reset-xcheck mbist-netlist mbist-power bist-timing clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -138,6 +138,12 @@ bist-timing:
 eco-resume: $(SRAM_LIBS)
 	$(ORFS) run RUN_SCRIPT=flow/eco_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 
+# Last scripted ECO on the finished layout (flow/eco_final.tcl), then its
+# report and GDS again; where it has nothing to change, nothing is redone
+eco-final: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=flow/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final
+	if [ $(RESULTS)/6_1_fill.odb -nt $(RESULTS)/6_final.odb ]; then $(ORFS) do-6_report do-gds; fi
+
 # Clock tree by level and kind, hold-repair cells by path class
 clock-report:
 	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_CELLS=$(WORK_HOME)/clock_cells.tsv $(OPENROAD) flow/clock_report.tcl \
@@ -198,7 +204,7 @@ ci: function ci-place
 # The layout is rebuilt as far as it is out of date, then the hand-off
 # views, which sign-off compares with the committed ones. Every check
 # runs, and the target fails if any of them fails.
-signoff: final handoff
+signoff: final eco-final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
