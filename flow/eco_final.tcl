@@ -22,6 +22,20 @@
 # cells, and only the nets on its pins are routed again. A database
 # whose cells already have that master is left as it is.
 #
+# The same run's routed check found 61 register clock pins over 0.50 ns
+# before the mean (bar 0.50 ns): the memory-test collar of SRAM u_bank_b1
+# (29 registers) and one split read-capture gate of the same macro (32),
+# both clocked from clkbuf_leaf_44_clk, 0.55 ns before the mean on the
+# flow's extraction. Every clock gate whose registers include one earlier
+# than $::eq_final_early ns before the mean gets buffers (sg13g2_buf_2,
+# each in the place of a decap cell near the gate, with a filler beside
+# it) in front of its clock pin, one at a time, until its earliest
+# register is within $::eq_final_target ns of the mean or its latest would
+# pass $::eq_final_target ns after it (slow corner, 6_final.spef, as the
+# routed check reads it). Sign-off on r26 gave the paths into those
+# registers at least 0.99 ns of hold at the fast corner and those out of
+# them at least 4.4 ns of setup at the slow one.
+#
 # Run by make eco-final on RESULTS_DIR/6_final.odb; it writes
 # 6_1_fill.odb, from which make eco-final then reports and streams the
 # layout again (do-6_report, do-gds).
@@ -63,8 +77,79 @@ set change {}
 foreach inst $cells {
   if {[[$inst getMaster] getName] ne $target} { lappend change $inst }
 }
-if {![llength $change]} {
-  utl::info FLW 1092 "ECO final: [llength $cells] delay cells on rst_n to the synchronizer, all $target; nothing to change"
+utl::info FLW 1092 "ECO final: [llength $cells] delay cells on rst_n to the synchronizer, [llength $change] to change to $target"
+
+# ---------------------------------------------------------------- early clock gates
+if {![info exists ::eq_final_early]}  { set ::eq_final_early 0.45 }
+if {![info exists ::eq_final_target]} { set ::eq_final_target 0.40 }
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+namespace eval ::eq_final {
+  proc driver {net} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+  }
+  # the clock gate above a register's clock pin, through tree buffers
+  proc gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+      set inst [driver $net]
+      if {$inst eq ""} { return "" }
+      if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { return $inst }
+      set in [$inst findITerm A]
+      if {$in eq "NULL"} { return "" }
+      set net [$in getNet]
+    }
+    return ""
+  }
+  # register clock pins (no macros) and their latest arrival, ns
+  # name -> {arrival sta-pin}
+  proc arrivals {} {
+    set result [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock]} { continue }
+      set value [get_property $pin arrival_max_rise]
+      if {![string is double -strict $value]} { continue }
+      dict set result [$inst getName] [list $value $pin]
+    }
+    return $result
+  }
+  proc mean {values} {
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    expr {$sum / [llength $values]}
+  }
+}
+
+set arrivals [::eq_final::arrivals]
+set mean [::eq_final::mean [lmap entry [dict values $arrivals] {lindex $entry 0}]]
+set gates [dict create]
+dict for {name entry} $arrivals {
+  set value [lindex $entry 0]
+  if {$value >= $mean - $::eq_final_early} { continue }
+  set gate [::eq_final::gate_of [[$block findInst $name] findITerm CLK]]
+  if {$gate eq ""} {
+    utl::warn FLW 1098 "ECO final: $name clocked [format %.3f [expr {$mean - $value}]] ns before the mean, under no clock gate; left"
+    continue
+  }
+  dict set gates [$gate getName] $gate
+}
+# every register of each such gate
+set members [dict create]
+if {[dict size $gates]} {
+  dict for {name entry} $arrivals {
+    set gate [::eq_final::gate_of [[$block findInst $name] findITerm CLK]]
+    if {$gate ne "" && [dict exists $gates [$gate getName]]} { dict lappend members [$gate getName] [lindex $entry 1] }
+  }
+}
+utl::info FLW 1099 [format "ECO final: register clock mean %.3f ns, %d clock gates with a register over %.2f ns before it" $mean [dict size $gates] $::eq_final_early]
+
+if {![llength $change] && ![dict size $gates]} {
+  utl::info FLW 1092 "ECO final: nothing to change"
   exit
 }
 
@@ -104,13 +189,70 @@ foreach inst $change {
   }
   utl::info FLW 1094 "ECO final: [$inst getName] $old_name -> $target at ([expr {$x / double([$block getDbUnitsPerMicron])}], [expr {$y / double([$block getDbUnitsPerMicron])}]) um"
 }
+
+# clock buffers in front of the early gates, each where a decap cell was
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set decap_master  [[ord::get_db] findMaster sg13g2_decap_8]
+set fill2_master  [[ord::get_db] findMaster sg13g2_fill_2]
+set added 0
+proc ::eq_final::nearest_decap {gate master} {
+  set block [ord::get_db_block]
+  lassign [$gate getLocation] gx gy
+  set best {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} { continue }
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $inst] }
+  }
+  lindex $best 1
+}
+dict for {gate_name gate} $gates {
+  set regs [dict get $members $gate_name]
+  set clock_pin [$gate findITerm CLK]
+  for {set count 0} {$count < 4} {incr count} {
+    set now [lmap pin $regs { get_property $pin arrival_max_rise }]
+    set low [tcl::mathfunc::min {*}$now]
+    set high [tcl::mathfunc::max {*}$now]
+    if {$low >= $mean - $::eq_final_target} { break }
+    if {$count > 0 && $high > $mean + $::eq_final_target - 0.08} { break }
+    set decap [::eq_final::nearest_decap $gate $decap_master]
+    if {$decap eq ""} { utl::error FLW 1100 "ECO final: no decap cell to make room near $gate_name" }
+    lassign [$decap getLocation] x y
+    set orient [$decap getOrient]
+    odb::dbInst_destroy $decap
+    set buffer [odb::dbInst_create $block $buffer_master eco_final_clkbuf_$added]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set fill [odb::dbInst_create $block $fill2_master eco_final_clkfill_$added]
+    $fill setOrient $orient
+    $fill setLocation [expr {$x + [$buffer_master getWidth]}] $y
+    $fill setPlacementStatus PLACED
+    set old_net [$clock_pin getNet]
+    set new_net [odb::dbNet_create $block eco_final_clkbuf_${added}_net]
+    $new_net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm X] connect $new_net
+    $clock_pin connect $new_net
+    if {$old_net ni $nets} { lappend nets $old_net }
+    lappend nets $new_net
+    incr added
+    utl::info FLW 1101 [format "ECO final: %s: registers %.3f to %.3f ns, mean %.3f ns; buffer %d in front of its clock pin" \
+                          $gate_name $low $high $mean $count]
+  }
+  set now [lmap pin $regs { get_property $pin arrival_max_rise }]
+  utl::info FLW 1102 [format "ECO final: %s: %d registers now %.3f to %.3f ns (mean %.3f ns, before the new wires)" \
+                        $gate_name [llength $regs] [tcl::mathfunc::min {*}$now] [tcl::mathfunc::max {*}$now] $mean]
+}
 global_connect
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 1095 "ECO final: [llength $change] cells changed, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
+utl::info FLW 1095 "ECO final: [llength $change] cells changed, $added clock buffers, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_final_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
