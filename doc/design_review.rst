@@ -453,8 +453,8 @@ and its results are kept where it covers a case.
        ``test=mbist_faults``: clean runs done at 11,784 edges with
        ``mbist_fail`` low, and each of seven fault classes on each macro
        (an unused bit among them) raising ``mbist_fail``; ``make
-       mbist-netlist`` on r25's final netlist unloads the flags (run
-       record r25)
+       mbist-netlist`` on the final netlists of r25 and r26 unloads the
+       flags (run records r25 and r26)
    * - M2
      - high
      - After reset the centroid store loads set 0 (12 reads) while
@@ -490,7 +490,8 @@ and its results are kept where it covers a case.
        sign-off's fault ``routed_sram_bist_clock_tree`` (one macro's
        ``A_BIST_CLK`` on a leaf net of the register tree), and the hold
        cells on the BIST interface counted by ``make hold-report`` (run
-       record r25)
+       record r25); run r26: the same, and the fault ran in sign-off and
+       failed the SRAM clock item, as it must (run record r26)
    * - M4
      - high
      - A request after symbol k < N-1 of a burst held ``s_axis_tready`` low

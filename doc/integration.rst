@@ -15,12 +15,14 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r25
-(``6_final.odb`` of the base flow), the first routed run of release 2.0,
-which is not signed off. Tables marked as generated are written by
-``make integration-tables`` from the views of the run named in them, and
-are refreshed with the views of each new run. Figures in the text that
-carry the label r25 are refreshed by hand.
+The figures below are taken from the hand-off views of run r26
+(``6_final.odb`` of the base flow after ``make eco-final``), the routed
+run of release 2.0 that passed sign-off; release 2.0 is not yet declared.
+Tables marked as generated are written by ``make integration-tables``
+from the views of the run named in them, and are refreshed with the views
+of each new run. Figures in the text that carry the label r26 are
+refreshed by hand; those labelled r25 come from the first routed run of
+release 2.0 and were not measured again.
 
 2. Views
 ========
@@ -64,8 +66,8 @@ their subcircuits are empty and LVS extracts no device from them. The kit
 has no tap or endcap cells. The netlist without supply pins
 (``mummichog_eq.v``) holds the same cells except the decap cells, which
 have no signal pin. It keeps the antenna diodes, whose pins the SPEF files
-name. In run r25 the supply netlist holds 158,751 instances, 100,888 of
-them decap cells, the netlist without supply pins 57,863, and 28,226
+name. In run r26 the supply netlist holds 158,819 instances, 101,042 of
+them decap cells, the netlist without supply pins 57,777, and 28,114
 fill cells are left out of both.
 
 Each timing model is written in a session with its corner alone, with no
@@ -159,7 +161,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.135% on either rail in run r25, with
+The static drop inside the block was at most 0.150% on either rail in run r26, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -206,9 +208,9 @@ much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
 the chip's tree must balance four sinks of about 3.1 ns of insertion at
-the slow corner (r25) against its own registers. Inside the block the
-register clock pins spread over 0.81 ns at the slow corner in r25, all
-within 0.50 ns of their mean, and the port registers lie within 0.39 ns
+the slow corner (r26) against its own registers. Inside the block the
+register clock pins spread over 0.80 ns at the slow corner in r26, all
+within 0.50 ns of their mean, and the port registers lie within 0.43 ns
 of the port registers' mean (sign-off's band is 0.5 ns).
 
 7. Port timing
@@ -245,11 +247,10 @@ every output, shift  10.00        40.00        +28.230                 +0.218
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates. In
-run r25 its worst figures were -0.053 ns setup (inside the block, a
-memory test compare register), -0.109 ns recovery (``rst_n`` to the reset
-synchronizer) and +0.074 ns hold over all corners and modes. The models
-fail the views check on the setup of ``rst_n`` and ``test_mode`` in r25
-(section 11).
+run r26 (after ``make eco-final``) its worst figures were +0.050 ns setup
+(inside the block), +0.188 ns recovery (``rst_n`` to the reset
+synchronizer) and +0.075 ns hold over all corners and modes. The models
+pass the views check on every port in r26 (section 11).
 
 8. Reset
 ========
@@ -338,7 +339,7 @@ A run is used from the chip in these steps:
 A reset during a run ends it and clears the flags. If ``mbist_start`` is
 still high after the reset, a new run starts once the block is quiet.
 
-The flags' places in the chains are listed below, from run r25's scan map.
+The flags' places in the chains are listed below, from run r26's scan map.
 The shift clocks count the clocks of an unload before the flag appears at
 the chain's ``scan_out``.
 
@@ -406,16 +407,22 @@ Metal5 and the TopMetal1 cover. Last, it compares the instance names and
 masters of both netlists with the database's cells that contain a device,
 by the rule of section 2.
 
-On r25 every item passed except the setup of ``rst_n`` and ``test_mode``,
-which the models give 0.48 to 0.90 ns later than the flat layout at the
-three corners, and ``scan_flags`` found the seven fail flags where the scan
-map puts them. On r24 every item passed. The netlists first handed off from r19 lacked the 317
+On r26 every item passed, ``scan_flags`` among them (the seven fail flags
+where the scan map puts them). On r25 the setup of ``rst_n`` and
+``test_mode`` failed, 0.48 to 0.90 ns later in the models than on the
+layout: the check read the layout's first path group (a recovery path)
+where the model holds the worst path (an SRAM ``A_MEN`` setup); it now
+takes the worst of all groups, and on r25's views it then passed every
+item. On r24 every item passed. The netlists first handed off from r19 lacked the 317
 antenna diodes and fail the netlist items. Written again from the same
 database, they pass. A copy of the views with a setup 0.25 ns late in the
 slow model, one input pin on Metal4, one antenna diode taken out of the
 supply netlist and two fail flags swapped in the scan map make the check
 fail on those four items (``tests/cases/check_views_bad/run.sh``, run on
-r25's views: the slow setup item fails on the clean views too). The numeric constraints
+r25's views, when the slow setup item failed on the clean views too; not
+run again since). Sign-off's faults plant the same four damages one at a
+time, and on r26 each made the check fail with the clean check passing
+(faults, 15 of 15). The numeric constraints
 gave the same slack on every port as the sign-off constraints, within
 0.5 ps, at the slow corner in ``func`` mode. They were not compared in the
 other corners and modes.

@@ -461,12 +461,13 @@ the faulty macro must be set and every other flag clear, and no flag may be
 set in the clean run. This is the only test that shows which collar found a
 fault.
 
-The test ran in ``make signoff`` on the final netlist of run r25, with the
-cases of this plan. It was first run with ``flow/netlist_sim.sh mbist``,
-the command behind the make target, on the netlist of this RTL after the
-first global placement step, with the scan chains stitched (flow stage
-3_1), when the centroid macro's unused-bit fault still sat in word 57. On
-both netlists every run gave the result in the table.
+The test ran in ``make signoff`` on the final netlists of runs r25 and r26
+(r26 after ``make eco-final``), with the cases of this plan. It was first
+run with ``flow/netlist_sim.sh mbist``, the command behind the make
+target, on the netlist of this RTL after the first global placement step,
+with the scan chains stitched (flow stage 3_1), when the centroid macro's
+unused-bit fault still sat in word 57. On all three netlists every run
+gave the result in the table.
 
 =======  ==================================================  ================
 Run      Fault                                               Flag set

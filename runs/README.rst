@@ -72,6 +72,10 @@ r24    6      routed,      56,227       +0.113    0.000     +0.092    0      0  
               extracted
 r25    6      routed,      57,856       -0.053    -0.053    +0.074    0      0           875,949
               extracted
+r26    6      routed,      57,766       +0.050    0.000     +0.074    0      0           873,962
+              extracted
+r26f   6      routed,      57,770       +0.050    0.000     +0.075    0      0           873,996
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -156,7 +160,13 @@ commit ``b96859c`` from an empty build folder with the memory test of
 release 2.0, its route step resumed at the ECO after a router crash
 (``make eco-resume``, ``211c65b``); its row is sign-off's reading
 (SIGNOFF FAIL, ``r25_memory_test.rst``). Area leaves out its 100,888
-decap cells.
+decap cells. Run r26 is commit ``dfe7a57`` from an empty build folder, its
+checkout brought forward to ``6c9d9d4`` before the clock-tree stage and to
+``a596643`` before the route step's ECO; its row is sign-off's reading
+(SIGNOFF FAIL on recovery, -0.130 ns, which the WNS column leaves out).
+Run r26f is r26's database after ``make eco-final`` (``603cdd2``, then
+``3683bf2``); its row is sign-off's reading (SIGNOFF PASS,
+``r26_closure.rst``). Area leaves out r26f's 101,042 decap cells.
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -193,5 +203,7 @@ Record                                  Decision
 ``r24_closure.rst``                     route-step trim of the routed clock band; run r24
 ``release_1_1.rst``                     release record of r24
 ``r25_memory_test.rst``                 memory test of release 2.0, first routed run r25
+``r26_closure.rst``                     r25's misses closed by flow changes and make
+                                        eco-final; runs r26, r26e, r26f (SIGNOFF PASS)
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

@@ -7,52 +7,60 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r25](runs/layout_r25.png)
+![Layout of run r26](runs/layout_r26.png)
 
-The picture shows the final database of run r25 on the fixed outline
-(made by `make layout-image`): SRAM macros in grey, the monitor keep-out
-hatched, the slice-placed state-metric and branch-metric registers in red,
-the memory test's sequencer and collar registers in orange, standard cells
-in blue without fill and decap cells, and TopMetal1 straps.
+The picture shows the final database of run r26 (after `make eco-final`)
+on the fixed outline (made by `make layout-image`): SRAM macros in grey,
+the monitor keep-out hatched, the slice-placed state-metric and
+branch-metric registers in red, the memory test's sequencer and collar
+registers in orange, standard cells in blue without fill and decap cells,
+and TopMetal1 straps.
 
 **Status: release 1.1 (run r24) is the signed-off release. Release 2.0,
 which adds a memory built-in self-test of the seven SRAMs (specification
-section 10.2), is in progress and not signed off.** Release 1.1 is commit
-`2616141`, the one that carries `runs/release_1_1.rst`; `signoff run
---release` ended SIGNOFF PASS on r24 with its committed views and
-figures, and every own check passed. Release 1.0 is commit `40c980c`
-(run r19).
+section 10.2), has a layout that passed sign-off (run r26, SIGNOFF PASS
+with `--record`) but is not yet released:** the `--release` run, the
+kit's extra decks on this GDS and the release record are open (see
+"What is open"). Release 1.1 is commit `2616141`, the one that carries
+`runs/release_1_1.rst`; `signoff run --release` ended SIGNOFF PASS on r24
+with its committed views and figures, and every own check passed. Release
+1.0 is commit `40c980c` (run r19).
 
 Release 2.0's RTL (frozen from `78d8eef`), testbench, constraints and
-flow are on main. Its first routed run, r25 (commit `b96859c` from an
-empty build folder, route step resumed with `make eco-resume` after the
-detailed router crashed; `runs/r25_memory_test.rst`), is not signed off:
-sign-off fails setup by 0.053 ns on a bank's read data into its collar's
-compare register, recovery by 0.109 ns at the reset synchronizer, and
-fanout on one clock buffer (16 loads, limit 8), besides `rebuilt`
-(release 1.1's views were committed then) and `faults` (the view and
-routed checks, which fail on the clean copy, could not be faulted). The
-figures in the second table come from r24 unless a row names r25. The
-views in `views/` and `runs/signoff.csv` are r25's.
+flow are on main. Run r26 (`runs/r26_closure.rst`) is commit `dfe7a57`
+from an empty build folder, its checkout brought forward to `6c9d9d4`
+before the clock-tree stage and to `a596643` before the route step's ECO
+(no file that an earlier stage read changed), followed by
+the scripted last ECOs of `make eco-final` (`603cdd2`, `3683bf2`): the
+delay cell on `rst_n` to the reset synchronizer made shorter (r26 missed
+recovery by 0.130 ns) and two buffers in front of each of two clock
+gates whose registers lay 0.55 ns before the clock mean. Sign-off on that
+database (`signoff run` with `--record`: SIGNOFF PASS, 31 checks passed, faults 15 of 15) and every own check passed. The views in
+`views/` and `runs/signoff.csv` are from it (label r26). The figures in
+the second table come from r24 unless a row names r26.
 
 To rebuild release 1.1 or 1.0: `git checkout 2616141` (or `40c980c`) and
 `make signoff` in a clean checkout with an empty build folder.
 
-Release 2.0's memory test, as measured so far:
+Release 2.0's memory test, as measured:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r25 |
-| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r25 |
+| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r26 |
+| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r26 |
 | Requests during traffic, reset, scan shift | LLRs bit-exact, enable rule held | every case of the bench passes, with the SRAM models' assertions | bench `test=mbist` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r25 |
-| Setup, func, slow corner | >= 0 | -0.053 ns (bank read data to a collar compare register) | r25, signoff |
-| Recovery, func, slow corner | >= 0 | -0.109 ns (`rst_n` to the reset synchronizer) | r25, signoff |
-| Hold | >= 0 | +0.074 ns (fast corner) | r25, signoff |
-| Fanout | 8 | one clock buffer with 16 loads | r25, signoff |
-| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.601 to 0.856 ns | r25, own routed check |
-| Placed cells, utilization | 52% | 57,856 cells, 52.2% routed | r25, own routed check |
-| Power, workload | | 97.59 mW (clock tree 14.87 mW) | r25, signoff |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r26 |
+| Setup, recovery, func, slow corner | >= 0 | setup +0.050 ns, recovery +0.188 ns (r26 before `make eco-final`: recovery -0.130 ns) | r26, signoff |
+| Hold | >= 0 | +0.075 ns (fast corner); removal at the reset synchronizer in shift +0.104 ns | r26, signoff |
+| Fanout, slew, load | the kit's limits | electrical 19 of 19 | r26, signoff |
+| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.873 to 1.213 ns over the register mean | r26, own routed check |
+| Register clock band | 0.50 ns of the mean (own) | skew 0.80 ns, earliest 0.448 ns before the mean (r26 before `make eco-final`: 61 pins 0.55 ns early) | r26, own routed check |
+| Input antenna diodes | beside each input's first gate | 35 of 35 gates | r26, own routed check |
+| Placed cells, utilization | 52% | 57,770 cells, 52.2% routed | r26, own routed check |
+| Scan | 8 chains, full scan | 5,324 bits shifted through the final netlist | r26, `make scan-shift` |
+| Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r26, `make check-views` |
+| Extra DRC decks | 0 markers | 0 markers on r26's GDS before `make eco-final` (3,866 s); not run on the final GDS | r26, `make drc-extra` |
+| Power, workload | | 97.40 mW (clock tree 14.98 mW); IR drop 0.150% | r26, signoff |
 | Power, memory test run | reported | 63.92 mW (SRAMs 48.58 mW), typical corner | r25, `make mbist-power` |
 
 ## Targets and measured results
@@ -92,22 +100,24 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Release 2.0 is not signed off. Run r25 misses setup by 0.053 ns (a
-  collar's compare register, clocked 0.2 to 0.5 ns before the registers
-  that its SRAM's early branch is timed against), recovery by 0.109 ns at
-  the reset synchronizer, the fanout limit on one split clock-gate buffer,
-  the own input-diode item (5 of 35 gates) and the view check's setup of
-  `rst_n` and `test_mode` (model 0.5 to 0.9 ns later than the layout);
-  causes and planned fixes in `runs/r25_memory_test.rst`, sections 3 and 4.
-- Sign-off's faults for the view and routed checks could not run on r25,
-  since both checks fail on the clean copy.
-- The detailed router crashed once at the end of r25's route step and the
-  route step was resumed (`make eco-resume`), so r25 does not repeat from
-  an empty folder.
-- `make drc-extra` has not run on a layout with the memory test, and IR
-  drop has not been computed with the memory test's activity.
-- The planned size of about 32,000 cells is not met (57,856 routed in
-  r25, 56,227 in r24, at BM_W = 6, the smallest allowed width).
+- Release 2.0 is not declared. Open are `signoff run --release` on r26's
+  database with the committed views and figures, `make drc-extra` on its
+  final GDS (the extra decks passed with 0 markers on r26's GDS before
+  `make eco-final`, which changed one delay cell, four clock buffers,
+  fillers and five nets), and the release record.
+- r26 does not come from one commit alone: its checkout was brought
+  forward twice during the run (the commits between change only scripts
+  of later stages), and `make eco-final` ran twice on it, on two commits.
+  `make signoff` from an empty folder on the current commit has not run;
+  it would run the same flow scripts and `make eco-final` once.
+- The route step's ECO judges the delay cell on `rst_n` with the input
+  delay that its SDC carries from the clock-tree stage, 0.28 ns earlier
+  than on the routed tree; `make eco-final` corrects the choice
+  afterwards. The step itself is not yet changed.
+- IR drop has not been computed with the memory test's activity, and
+  `make mbist-power` has not run on r26 (its figure is r25's).
+- The planned size of about 32,000 cells is not met (57,770 routed in
+  r26, 56,227 in r24, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
   memory test's neighbourhood (verification plan, section 7).
 
@@ -141,6 +151,7 @@ Verilator, KLayout and Python 3.
 | `make mbist-power` | sign-off's power check with the activity of a clean memory test run |
 | `make bist-timing` | worst memory test paths per class and corner on the routed design |
 | `make eco-resume` | the route step's ECO run again from its saved database, after a router crash |
+| `make eco-final` | the last scripted ECO on the finished layout (delay cell on `rst_n`, buffers in front of early clock gates), then report and GDS again; part of `make signoff` |
 | `make layout-image` | the layout picture (`LAYOUT_ODB`, `LAYOUT_IMAGE`) |
 
 The test command is `make ci`, which `.ci/run` calls.
