@@ -197,6 +197,9 @@ The own checks:
                   rst_n and test_mode included; LEF; both netlists; scan flag map)
    hold-report    349 delay cells: scan hop 245, BIST interface 67, SRAM interface 1, other 36
 
+``make drc-extra`` on r26f's GDS (20:35 to 21:42 UTC, beside sign-off):
+PASS, the kit's main and extra decks, 3 of 3 items, 4,007 s.
+
 Other figures from this sign-off: power 97.40 mW in the workload (clock
 tree 14.98 mW, SRAMs 34.37 mW), static IR drop 0.150%, 0 router
 violations, wire 4.77 m, clock insertion mean 3.127 ns at the slow
@@ -207,9 +210,6 @@ corner.
 
 * ``signoff run --release`` on r26f with the committed views and figures,
   and the release record of release 2.0.
-* ``make drc-extra`` on r26f's GDS. It passed on r26's GDS before the two
-  ECOs (section 3); the ECOs changed one delay cell, four clock buffers,
-  the fillers and decap cells beside them and five nets.
 * ``make signoff`` from an empty build folder on one commit: r26's
   checkout was brought forward twice during the run and ``make
   eco-final`` ran on two commits.

@@ -19,8 +19,8 @@ and TopMetal1 straps.
 **Status: release 1.1 (run r24) is the signed-off release. Release 2.0,
 which adds a memory built-in self-test of the seven SRAMs (specification
 section 10.2), has a layout that passed sign-off (run r26, SIGNOFF PASS
-with `--record`) but is not yet released:** the `--release` run, the
-kit's extra decks on this GDS and the release record are open (see
+with `--record`, and 0 markers on the kit's extra decks) but is not yet
+released:** the `--release` run and the release record are open (see
 "What is open"). Release 1.1 is commit `2616141`, the one that carries
 `runs/release_1_1.rst`; `signoff run --release` ended SIGNOFF PASS on r24
 with its committed views and figures, and every own check passed. Release
@@ -59,7 +59,7 @@ Release 2.0's memory test, as measured:
 | Placed cells, utilization | 52% | 57,770 cells, 52.2% routed | r26, own routed check |
 | Scan | 8 chains, full scan | 5,324 bits shifted through the final netlist | r26, `make scan-shift` |
 | Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r26, `make check-views` |
-| Extra DRC decks | 0 markers | 0 markers on r26's GDS before `make eco-final` (3,866 s); not run on the final GDS | r26, `make drc-extra` |
+| Extra DRC decks | 0 markers | 0 markers on r26's final GDS (4,007 s), and on its GDS before `make eco-final` (3,866 s) | r26, `make drc-extra` |
 | Power, workload | | 97.40 mW (clock tree 14.98 mW); IR drop 0.150% | r26, signoff |
 | Power, memory test run | reported | 63.92 mW (SRAMs 48.58 mW), typical corner | r25, `make mbist-power` |
 
@@ -101,10 +101,7 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 ## What is open
 
 - Release 2.0 is not declared. Open are `signoff run --release` on r26's
-  database with the committed views and figures, `make drc-extra` on its
-  final GDS (the extra decks passed with 0 markers on r26's GDS before
-  `make eco-final`, which changed one delay cell, four clock buffers,
-  fillers and five nets), and the release record.
+  database with the committed views and figures, and the release record.
 - r26 does not come from one commit alone: its checkout was brought
   forward twice during the run (the commits between change only scripts
   of later stages), and `make eco-final` ran twice on it, on two commits.
