@@ -205,15 +205,35 @@ tree 14.98 mW, SRAMs 34.37 mW), static IR drop 0.150%, 0 router
 violations, wire 4.77 m, clock insertion mean 3.127 ns at the slow
 corner.
 
-6. What was not run
+6. Release bars and memory-test power on r26f
+=============================================
+
+In r26f's folder on commit ``0fd1ff0`` (views of label r26 and
+``runs/signoff.csv`` from section 5 committed), ``signoff run
+signoff/mummichog_eq.toml --release -j 8 --out build/signoff_release``,
+22:22 to 23:09 UTC on 2026-12-27:
+
+.. code-block:: text
+
+   PASS  lock 2 of 2, rebuilt 11 of 11, electrical 19 of 19, slack 42 of 42,
+         clocks 10 of 10, drc 3 of 3, lvs 11 of 11, gatesim 24 of 24,
+         faults 15 of 15, record 21 of 21, and every other check
+   SIGNOFF PASS mummichog_eq: 32 passed; not applicable: frozen, levels
+
+``make mbist-power`` on r26f (power check of
+``signoff/mummichog_eq_mbist_power.toml``, the clean memory test run that
+opens ``test=mbist_faults``, activity from 449.1 to 102,883 ns): PASS,
+63.75 mW, SRAMs 48.57 mW, clock 9.35 mW (r25: 63.92 mW, SRAMs 48.58 mW).
+
+7. What was not run
 ===================
 
-* ``signoff run --release`` on r26f with the committed views and figures,
-  and the release record of release 2.0.
 * ``make signoff`` from an empty build folder on one commit: r26's
   checkout was brought forward twice during the run and ``make
-  eco-final`` ran on two commits.
-* ``make mbist-power`` and IR drop with the memory test's activity on r26.
+  eco-final`` ran on two commits. Run r27 (``r27_run.rst``) is that run
+  on commit ``0726e7d``.
+* IR drop with the memory test's activity on r26 (``make mbist-power``
+  runs the power check alone).
 * The route step's own choice of the ``rst_n`` delay cell still reads the
   clock-tree stage's input delay; ``make eco-final`` corrects it after the
   route step.

@@ -61,7 +61,7 @@ Release 2.0's memory test, as measured:
 | Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r26, `make check-views` |
 | Extra DRC decks | 0 markers | 0 markers on r26's final GDS (4,007 s), and on its GDS before `make eco-final` (3,866 s) | r26, `make drc-extra` |
 | Power, workload | | 97.40 mW (clock tree 14.98 mW); IR drop 0.150% | r26, signoff |
-| Power, memory test run | reported | 63.92 mW (SRAMs 48.58 mW), typical corner | r25, `make mbist-power` |
+| Power, memory test run | reported | 63.75 mW (SRAMs 48.57 mW), typical corner | r26f, `make mbist-power` |
 
 ## Targets and measured results
 
@@ -100,19 +100,21 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Release 2.0 is not declared. Open are `signoff run --release` on r26's
-  database with the committed views and figures, and the release record.
+- Release 2.0 is not declared. `signoff run --release` on r26f's database
+  with the committed views and figures ended SIGNOFF PASS (32 checks,
+  `runs/r26_closure.rst`, section 6); open are `make signoff` from an empty
+  build folder on the release commit and the release record.
 - r26 does not come from one commit alone: its checkout was brought
   forward twice during the run (the commits between change only scripts
   of later stages), and `make eco-final` ran twice on it, on two commits.
-  `make signoff` from an empty folder on the current commit has not run;
-  it would run the same flow scripts and `make eco-final` once.
+  The current scripts differ from r26's clock-tree stage: the reset delay
+  step there now puts a delay cell on `rst_n` where removal is short.
 - The route step's ECO judges the delay cell on `rst_n` with the input
   delay that its SDC carries from the clock-tree stage, 0.28 ns earlier
   than on the routed tree; `make eco-final` corrects the choice
   afterwards. The step itself is not yet changed.
-- IR drop has not been computed with the memory test's activity, and
-  `make mbist-power` has not run on r26 (its figure is r25's).
+- IR drop has not been computed with the memory test's activity
+  (`make mbist-power` runs the power check alone).
 - The planned size of about 32,000 cells is not met (57,770 routed in
   r26, 56,227 in r24, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
