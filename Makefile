@@ -190,9 +190,9 @@ function:
 cases:
 	python3 tests/cases/gen_cases.py
 
-# Power with the activity of a clean memory test run
+# Power and static IR drop with the activity of a clean memory test run
 mbist-power:
-	signoff run signoff/mummichog_eq_mbist_power.toml --only power -j 8 --out build/signoff_mbist_power
+	signoff run signoff/mummichog_eq_mbist_power.toml --only power,ir -j 8 --out build/signoff_mbist_power
 
 # The kit's extra rule decks, once on the release GDS; about an hour
 drc-extra:

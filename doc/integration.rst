@@ -363,9 +363,10 @@ Flag                        Macro                        Chain  Position  Shift 
 
 During a run all seven macros are accessed on every cycle of the March
 sequence. With the activity of the testbench's clean run the block takes
-63.9 mW at the typical corner in run r25, 48.6 mW of it in the SRAMs,
-against 97.6 mW in the workload (``make mbist-power``, sign-off's power
-check, glitch power left out). The sequencer and the collars are clock
+63.7 mW at the typical corner in run r26f, 48.6 mW of it in the SRAMs,
+against 97.4 mW in the workload (``make mbist-power``, sign-off's power
+check, glitch power left out), with a static IR drop of 0.097% at most
+(0.150% in the workload). The sequencer and the collars are clock
 gated outside a run, and in the workload the sequencer takes 8.5 uW.
 
 10. Placement

@@ -220,10 +220,13 @@ signoff/mummichog_eq.toml --release -j 8 --out build/signoff_release``,
          faults 15 of 15, record 21 of 21, and every other check
    SIGNOFF PASS mummichog_eq: 32 passed; not applicable: frozen, levels
 
-``make mbist-power`` on r26f (power check of
+``make mbist-power`` on r26f (the power check of
 ``signoff/mummichog_eq_mbist_power.toml``, the clean memory test run that
 opens ``test=mbist_faults``, activity from 449.1 to 102,883 ns): PASS,
-63.75 mW, SRAMs 48.57 mW, clock 9.35 mW (r25: 63.92 mW, SRAMs 48.58 mW).
+63.75 mW, SRAMs 48.57 mW, clock 9.35 mW (r25: 63.92 mW, SRAMs
+48.58 mW). The same configuration with ``--only power,ir`` (now the
+target's command): static IR drop 0.083% and 0.097% on the two rails
+(1.16 mV at most), against 0.150% in the workload.
 
 7. What was not run
 ===================
@@ -232,8 +235,6 @@ opens ``test=mbist_faults``, activity from 449.1 to 102,883 ns): PASS,
   checkout was brought forward twice during the run and ``make
   eco-final`` ran on two commits. Run r27 (``r27_run.rst``) is that run
   on commit ``0726e7d``.
-* IR drop with the memory test's activity on r26 (``make mbist-power``
-  runs the power check alone).
 * The route step's own choice of the ``rst_n`` delay cell still reads the
   clock-tree stage's input delay; ``make eco-final`` corrects it after the
   route step.

@@ -61,7 +61,7 @@ Release 2.0's memory test, as measured:
 | Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r26, `make check-views` |
 | Extra DRC decks | 0 markers | 0 markers on r26's final GDS (4,007 s), and on its GDS before `make eco-final` (3,866 s) | r26, `make drc-extra` |
 | Power, workload | | 97.40 mW (clock tree 14.98 mW); IR drop 0.150% | r26, signoff |
-| Power, memory test run | reported | 63.75 mW (SRAMs 48.57 mW), typical corner | r26f, `make mbist-power` |
+| Power, memory test run | reported | 63.75 mW (SRAMs 48.57 mW), typical corner; static IR drop 0.097% | r26f, `make mbist-power` |
 
 ## Targets and measured results
 
@@ -113,8 +113,6 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   delay that its SDC carries from the clock-tree stage, 0.28 ns earlier
   than on the routed tree; `make eco-final` corrects the choice
   afterwards. The step itself is not yet changed.
-- IR drop has not been computed with the memory test's activity
-  (`make mbist-power` runs the power check alone).
 - The planned size of about 32,000 cells is not met (57,770 routed in
   r26, 56,227 in r24, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
@@ -147,7 +145,7 @@ Verilator, KLayout and Python 3.
 | `make drc-extra` | one drc run with the kit's extra rule decks, on the release GDS |
 | `make scan-shift`, `make reset-xcheck` | final netlist: shift through every chain, controls known after reset |
 | `make mbist-netlist` | final netlist: memory test runs, clean and with a fault on each macro, fail flags unloaded through the chains |
-| `make mbist-power` | sign-off's power check with the activity of a clean memory test run |
+| `make mbist-power` | sign-off's power and IR drop checks with the activity of a clean memory test run |
 | `make bist-timing` | worst memory test paths per class and corner on the routed design |
 | `make eco-resume` | the route step's ECO run again from its saved database, after a router crash |
 | `make eco-final` | the last scripted ECO on the finished layout (delay cell on `rst_n`, buffers in front of early clock gates), then report and GDS again; part of `make signoff` |
