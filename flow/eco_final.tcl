@@ -148,11 +148,6 @@ if {[dict size $gates]} {
 }
 utl::info FLW 1099 [format "ECO final: register clock mean %.3f ns, %d clock gates with a register over %.2f ns before it" $mean [dict size $gates] $::eq_final_early]
 
-if {![llength $change] && ![dict size $gates]} {
-  utl::info FLW 1092 "ECO final: nothing to change"
-  exit
-}
-
 # ---------------------------------------------------------------- swap, fill, route again
 source flow/routing_layers.tcl
 global_route -start_incremental -allow_congestion
@@ -246,13 +241,164 @@ dict for {gate_name gate} $gates {
   utl::info FLW 1102 [format "ECO final: %s: %d registers now %.3f to %.3f ns (mean %.3f ns, before the new wires)" \
                         $gate_name [llength $regs] [tcl::mathfunc::min {*}$now] [tcl::mathfunc::max {*}$now] $mean]
 }
+# the layout as sign-off extracts it: the kit's OpenRCX rules with
+# sign-off's cut resistances (flow/eco_extract.tcl, in a process of its
+# own), wire capacitance scaled by 1.12 at the slow corner and 0.88 at
+# the fast one, as in the route step's ECO (flow/drt_eco.tcl). It reads
+# 6_final.odb as stored, so the clock buffers above carry no wire here.
+set ::env(EQ_ECO_ODB)  $::env(RESULTS_DIR)/6_final.odb
+set ::env(EQ_ECO_SPEF) $::env(RESULTS_DIR)/6_eco_final.spef
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >& $::env(LOG_DIR)/6_eco_final_extract.log
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set in [open $::env(EQ_ECO_SPEF)]
+  set text [read $in]
+  close $in
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 1108 "ECO final: no *C_UNIT 1 PF line in $::env(EQ_ECO_SPEF)"
+  }
+  set out [open $::env(RESULTS_DIR)/6_eco_final_$corner.spef w]
+  puts -nonewline $out $text
+  close $out
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_final_$corner.spef
+  file delete $::env(RESULTS_DIR)/6_eco_final_$corner.spef
+}
+file delete $::env(EQ_ECO_SPEF)
+
+# ---------------------------------------------------------------- setup misses
+# Run r27 (this flow from an empty build folder) missed setup at the slow
+# corner by 0.077 ns, on the flow's extraction and on sign-off's alike,
+# from u_acs_bwd.metric_q[37] to u_acs_bwd.metric_q[11]: the path's last
+# gate, a sg13g2_nand2b_1, drove the 143 fF wire to the register alone
+# (1.24 ns, slew 1.33 ns at D, 0.64 ns of setup time). For every
+# endpoint under $::eq_final_setup_margin ns of setup slack (func, as
+# 6_final.sdc holds it), the stage of its worst path with the longest
+# delay from a logic gate of drive 1 to the next gate's input (wire
+# included), of at least 0.25 ns and on a net without ports, gets a
+# sg13g2_buf_2 in the place of the decap cell nearest the gate, with a
+# filler beside it; the net's loads move to the buffer's output. The
+# gate then drives only the short wire to the buffer. Sign-off judges
+# the result; the flow's figures are logged before the change. This
+# extraction read r27's miss within 1 ps of sign-off's, so the margin
+# is small: a trial on r27 with 0.05 ns also took metric_q[15]
+# (+0.018 ns), whose longest stage was a sg13g2_buf_2.
+if {![info exists ::eq_final_setup_margin]} { set ::eq_final_setup_margin 0.01 }
+if {![info exists ::eq_final_setup_limit]}  { set ::eq_final_setup_limit 16 }
+proc ::eq_final::late {pin} {
+  set worst ""
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && ($worst eq "" || $value > $worst)} { set worst $value }
+  }
+  return $worst
+}
+proc ::eq_final::is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  set name [$master getName]
+  # registers, latches and clock gates of the kit
+  if {[regexp {^sg13g2_(s?df|dl|s?lgcp|antenna|decap|fill|tie)} $name]} { return 0 }
+  return 1
+}
+set setup_nets [dict create]
+set setup_paths [find_timing_paths -path_delay max -group_path_count $::eq_final_setup_limit \
+                   -endpoint_path_count 1 -slack_max $::eq_final_setup_margin]
+# the paths' slacks and pins are read before any other timing query,
+# which may free the path objects (a crash in the first trial on r27)
+set setup_ends {}
+foreach path_end $setup_paths {
+  lappend setup_ends [list [get_property $path_end slack] [lreverse [[$path_end path] pins]]]
+}
+set setup_count [llength $setup_paths]
+unset setup_paths
+foreach setup_end $setup_ends {
+  lassign $setup_end slack pins
+  set best {}
+  for {set i 1} {$i + 1 < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { continue }
+    set inst [$iterm getInst]
+    if {![::eq_final::is_logic $inst]} { continue }
+    # only the kit's weakest drive; a sg13g2_buf_2 after a gate of drive
+    # 2 or more adds a stage for little gain
+    if {![regexp {_1$} [[$inst getMaster] getName]]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { continue }
+    set before [::eq_final::late [lindex $pins [expr {$i - 1}]]]
+    set after  [::eq_final::late [lindex $pins [expr {$i + 1}]]]
+    if {$before eq "" || $after eq ""} { continue }
+    set delay [expr {$after - $before}]
+    if {$delay >= 0.25 && ($best eq "" || $delay > [lindex $best 0])} {
+      set best [list $delay $net $inst]
+    }
+  }
+  set endpoint [get_full_name [lindex $pins end]]
+  if {$best eq ""} {
+    utl::warn FLW 1103 [format "ECO final: setup %.3f ns at %s, no stage of 0.25 ns or more on a logic gate; left" $slack $endpoint]
+    continue
+  }
+  lassign $best delay net inst
+  if {![dict exists $setup_nets [$net getName]]} {
+    dict set setup_nets [$net getName] [list $net $inst]
+    utl::info FLW 1104 [format "ECO final: setup %.3f ns at %s; %s (%s) to its next gate %.3f ns on net %s, %d loads" \
+                          $slack $endpoint [$inst getName] [[$inst getMaster] getName] $delay [$net getName] [expr {[llength [$net getITerms]] - 1}]]
+  }
+}
+utl::info FLW 1105 [format "ECO final: %d endpoints under %.2f ns of setup slack, %d nets to buffer" \
+                      $setup_count $::eq_final_setup_margin [dict size $setup_nets]]
+
+if {![llength $change] && ![dict size $gates] && ![dict size $setup_nets]} {
+  utl::info FLW 1092 "ECO final: nothing to change"
+  exit
+}
+
+# buffers after the gates of the setup stages, each where a decap cell was
+set setup_added 0
+dict for {name entry} $setup_nets {
+  lassign $entry net inst
+  set decap [::eq_final::nearest_decap $inst $decap_master]
+  if {$decap eq ""} { utl::error FLW 1106 "ECO final: no decap cell to make room near [$inst getName]" }
+  lassign [$decap getLocation] x y
+  set orient [$decap getOrient]
+  odb::dbInst_destroy $decap
+  set buffer [odb::dbInst_create $block $buffer_master eco_final_setupbuf_$setup_added]
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set fill [odb::dbInst_create $block $fill2_master eco_final_setupfill_$setup_added]
+  $fill setOrient $orient
+  $fill setLocation [expr {$x + [$buffer_master getWidth]}] $y
+  $fill setPlacementStatus PLACED
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} { lappend loads $term }
+  }
+  set new_net [odb::dbNet_create $block eco_final_setupbuf_${setup_added}_net]
+  $new_net setSigType SIGNAL
+  foreach term $loads {
+    $term disconnect
+    $term connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  if {$net ni $nets} { lappend nets $net }
+  lappend nets $new_net
+  lassign [$inst getLocation] gx gy
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 1107 [format "ECO final: eco_final_setupbuf_%d after %s on %s, %.1f um from the gate, %d loads moved" \
+                        $setup_added [$inst getName] [$net getName] \
+                        [expr {(abs($x - $gx) + abs($y - $gy)) / double($dbu)}] [llength $loads]]
+  incr setup_added
+}
+
 global_connect
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 1095 "ECO final: [llength $change] cells changed, $added clock buffers, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
+utl::info FLW 1095 "ECO final: [llength $change] cells changed, $added clock buffers, $setup_added setup buffers, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_final_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
