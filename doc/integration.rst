@@ -83,7 +83,7 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
@@ -104,7 +104,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -144,7 +144,7 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
@@ -190,14 +190,14 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
 ===============  =============  ===========  =========  ============================
-slow_1p08V_125C  1.633          3.270        3.127      2.970 / 3.283
-typ_1p20V_25C    1.044          2.095        1.947      1.849 / 2.044
-fast_1p32V_m40C  0.723          1.425        1.300      1.235 / 1.365
+slow_1p08V_125C  1.635          3.227        3.061      2.908 / 3.214
+typ_1p20V_25C    1.045          2.089        1.904      1.809 / 2.000
+fast_1p32V_m40C  0.723          1.428        1.268      1.205 / 1.331
 ===============  =============  ===========  =========  ============================
 
 .. end generated: insertion
@@ -229,19 +229,19 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
 ===================  ===========  ===========  ======================  =====================
-west inputs, func    3.50         8.70         +2.464                  +0.377
-west output, func    3.50         8.70         +4.276                  +0.387
-east input, func     4.35         8.70         +0.815                  +0.545
-east outputs, func   4.35         8.70         +2.987                  +0.291
-north input, func    4.35         8.70         +2.590                  +0.359
-north outputs, func  4.35         8.70         +2.580                  +0.218
-every input, shift   10.00        40.00        +23.454                 +0.215
-every output, shift  10.00        40.00        +28.230                 +0.218
+west inputs, func    3.50         8.70         +2.558                  +0.362
+west output, func    3.50         8.70         +4.201                  +0.412
+east input, func     4.35         8.70         +0.976                  +0.504
+east outputs, func   4.35         8.70         +2.934                  +0.307
+north input, func    4.35         8.70         +2.618                  +0.349
+north outputs, func  4.35         8.70         +2.174                  +0.238
+every input, shift   10.00        40.00        +23.193                 +0.218
+every output, shift  10.00        40.00        +27.824                 +0.238
 ===================  ===========  ===========  ======================  =====================
 
 .. end generated: budgets
@@ -274,7 +274,7 @@ order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register
@@ -345,7 +345,7 @@ the chain's ``scan_out``.
 
 .. begin generated: flags
 
-Figures of run r26, generated from its hand-off views (make integration-tables).
+Figures of run r27e, generated from its hand-off views (make integration-tables).
 
 ==========================  ===========================  =====  ========  ========================
 Flag                        Macro                        Chain  Position  Shift clocks to scan_out
