@@ -15,12 +15,13 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r26
+The figures below are taken from the hand-off views of run r27e
 (``6_final.odb`` of the base flow after ``make eco-final``), the routed
-run of release 2.0 that passed sign-off; release 2.0 is not yet declared.
+run of release 2.0 whose views and figures are committed; release 2.0 is
+not yet declared.
 Tables marked as generated are written by ``make integration-tables``
 from the views of the run named in them, and are refreshed with the views
-of each new run. Figures in the text that carry the label r26 are
+of each new run. Figures in the text that carry the label r27e are
 refreshed by hand; those labelled r25 come from the first routed run of
 release 2.0 and were not measured again.
 
@@ -66,8 +67,8 @@ their subcircuits are empty and LVS extracts no device from them. The kit
 has no tap or endcap cells. The netlist without supply pins
 (``mummichog_eq.v``) holds the same cells except the decap cells, which
 have no signal pin. It keeps the antenna diodes, whose pins the SPEF files
-name. In run r26 the supply netlist holds 158,819 instances, 101,042 of
-them decap cells, the netlist without supply pins 57,777, and 28,114
+name. In run r27e the supply netlist holds 158,817 instances, 101,035 of
+them decap cells, the netlist without supply pins 57,782, and 28,181
 fill cells are left out of both.
 
 Each timing model is written in a session with its corner alone, with no
@@ -161,7 +162,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.150% on either rail in run r26, with
+The static drop inside the block was at most 0.132% on either rail in run r27e, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -208,9 +209,9 @@ much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
 the chip's tree must balance four sinks of about 3.1 ns of insertion at
-the slow corner (r26) against its own registers. Inside the block the
-register clock pins spread over 0.80 ns at the slow corner in r26, all
-within 0.50 ns of their mean, and the port registers lie within 0.43 ns
+the slow corner (r27e) against its own registers. Inside the block the
+register clock pins spread over 0.77 ns at the slow corner in r27e, all
+within 0.50 ns of their mean, and the port registers lie within 0.42 ns
 of the port registers' mean (sign-off's band is 0.5 ns).
 
 7. Port timing
@@ -247,10 +248,11 @@ every output, shift  10.00        40.00        +27.824                 +0.238
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates. In
-run r26 (after ``make eco-final``) its worst figures were +0.050 ns setup
-(inside the block), +0.188 ns recovery (``rst_n`` to the reset
-synchronizer) and +0.075 ns hold over all corners and modes. The models
-pass the views check on every port in r26 (section 11).
+run r27e (after ``make eco-final``) its worst figures were +0.018 ns setup
+(inside the block), +0.316 ns recovery (``rst_n`` to the reset
+synchronizer) and +0.079 ns hold over all corners and modes (removal at
+the reset synchronizer in shift). The models pass the views check on
+every port in r27e (section 11).
 
 8. Reset
 ========
@@ -339,7 +341,7 @@ A run is used from the chip in these steps:
 A reset during a run ends it and clears the flags. If ``mbist_start`` is
 still high after the reset, a new run starts once the block is quiet.
 
-The flags' places in the chains are listed below, from run r26's scan map.
+The flags' places in the chains are listed below, from run r27e's scan map.
 The shift clocks count the clocks of an unload before the flag appears at
 the chain's ``scan_out``.
 
@@ -408,7 +410,7 @@ Metal5 and the TopMetal1 cover. Last, it compares the instance names and
 masters of both netlists with the database's cells that contain a device,
 by the rule of section 2.
 
-On r26 every item passed, ``scan_flags`` among them (the seven fail flags
+On r27e and r26 every item passed, ``scan_flags`` among them (the seven fail flags
 where the scan map puts them). On r25 the setup of ``rst_n`` and
 ``test_mode`` failed, 0.48 to 0.90 ns later in the models than on the
 layout: the check read the layout's first path group (a recovery path)
@@ -422,8 +424,8 @@ supply netlist and two fail flags swapped in the scan map make the check
 fail on those four items (``tests/cases/check_views_bad/run.sh``, run on
 r25's views, when the slow setup item failed on the clean views too; not
 run again since). Sign-off's faults plant the same four damages one at a
-time, and on r26 each made the check fail with the clean check passing
-(faults, 15 of 15). The numeric constraints
+time, and on r26 and r27e each made the check fail with the clean check
+passing (faults, 15 of 15). The numeric constraints
 gave the same slack on every port as the sign-off constraints, within
 0.5 ps, at the slow corner in ``func`` mode. They were not compared in the
 other corners and modes.

@@ -76,6 +76,10 @@ r26    6      routed,      57,766       +0.050    0.000     +0.074    0      0  
               extracted
 r26f   6      routed,      57,770       +0.050    0.000     +0.075    0      0           873,996
               extracted
+r27    6      routed,      57,774       -0.077    -0.077    +0.079    0      0           873,699
+              extracted
+r27e   6      routed,      57,775       +0.018    0.000     +0.079    0      0           873,708
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -166,7 +170,11 @@ checkout brought forward to ``6c9d9d4`` before the clock-tree stage and to
 (SIGNOFF FAIL on recovery, -0.130 ns, which the WNS column leaves out).
 Run r26f is r26's database after ``make eco-final`` (``603cdd2``, then
 ``3683bf2``); its row is sign-off's reading (SIGNOFF PASS,
-``r26_closure.rst``). Area leaves out r26f's 101,042 decap cells.
+``r26_closure.rst``). Area leaves out r26f's 101,042 decap cells. Run r27
+is commit ``0726e7d`` from an empty build folder with no change during
+the run; its row is sign-off's reading (SIGNOFF FAIL on one setup path).
+Run r27e is r27's database after ``make eco-final`` with the setup step
+of ``3ddd6fa``; its row is sign-off's reading (``r27_run.rst``).
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -205,5 +213,7 @@ Record                                  Decision
 ``r25_memory_test.rst``                 memory test of release 2.0, first routed run r25
 ``r26_closure.rst``                     r25's misses closed by flow changes and make
                                         eco-final; runs r26, r26e, r26f (SIGNOFF PASS)
+``r27_run.rst``                         the flow from an empty build folder on one commit;
+                                        setup step in make eco-final; runs r27, r27e
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

@@ -5,16 +5,16 @@ mummichog_eq,bench_mbist_cycles,11784
 mummichog_eq,bench_mbist_from_ns,109643
 mummichog_eq,bench_mbist_to_ns,212076
 mummichog_eq,bench_tail_latency_cycles,13
-mummichog_eq,cell_area_um2,873996
+mummichog_eq,cell_area_um2,873708
 mummichog_eq,core_area_um2,3.49678e+06
 mummichog_eq,die_area_um2,3.58069e+06
 mummichog_eq,excepted_endpoints,10
 mummichog_eq,exceptions,6
-mummichog_eq,hold_slack_ns,0.075337
+mummichog_eq,hold_slack_ns,0.078713
 mummichog_eq,max_delays_ns,8.7
 mummichog_eq,period_ns,8.7
-mummichog_eq,power_mw,97.3976
-mummichog_eq,setup_slack_ns,0.049727
+mummichog_eq,power_mw,97.4189
+mummichog_eq,setup_slack_ns,0.018014
 mummichog_eq,synth_cells,94924
 mummichog_eq,timed_endpoints,30583
-mummichog_eq,wire_length_um,4.77415e+06
+mummichog_eq,wire_length_um,4.76888e+06

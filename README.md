@@ -7,9 +7,9 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r26](runs/layout_r26.png)
+![Layout of run r27e](runs/layout_r27e.png)
 
-The picture shows the final database of run r26 (after `make eco-final`)
+The picture shows the final database of run r27e (after `make eco-final`)
 on the fixed outline (made by `make layout-image`): SRAM macros in grey,
 the monitor keep-out hatched, the slice-placed state-metric and
 branch-metric registers in red, the memory test's sequencer and collar
@@ -18,26 +18,32 @@ and TopMetal1 straps.
 
 **Status: release 1.1 (run r24) is the signed-off release. Release 2.0,
 which adds a memory built-in self-test of the seven SRAMs (specification
-section 10.2), has a layout that passed sign-off (run r26, SIGNOFF PASS
-with `--record`, and 0 markers on the kit's extra decks) but is not yet
-released:** the `--release` run and the release record are open (see
-"What is open"). Release 1.1 is commit `2616141`, the one that carries
+section 10.2), has a layout whose sign-off run passed every check but `rebuilt`, which
+ran before its views were written and passed alone afterwards (run
+r27e), but is not yet released:** `make signoff` from an empty build folder on
+the release commit and the release record are open (see "What is open").
+Release 1.1 is commit `2616141`, the one that carries
 `runs/release_1_1.rst`; `signoff run --release` ended SIGNOFF PASS on r24
 with its committed views and figures, and every own check passed. Release
 1.0 is commit `40c980c` (run r19).
 
 Release 2.0's RTL (frozen from `78d8eef`), testbench, constraints and
-flow are on main. Run r26 (`runs/r26_closure.rst`) is commit `dfe7a57`
-from an empty build folder, its checkout brought forward to `6c9d9d4`
-before the clock-tree stage and to `a596643` before the route step's ECO
-(no file that an earlier stage read changed), followed by
-the scripted last ECOs of `make eco-final` (`603cdd2`, `3683bf2`): the
-delay cell on `rst_n` to the reset synchronizer made shorter (r26 missed
-recovery by 0.130 ns) and two buffers in front of each of two clock
-gates whose registers lay 0.55 ns before the clock mean. Sign-off on that
-database (`signoff run` with `--record`: SIGNOFF PASS, 31 checks passed, faults 15 of 15) and every own check passed. The views in
-`views/` and `runs/signoff.csv` are from it (label r26). The figures in
-the second table come from r24 unless a row names r26.
+flow are on main. Run r27 (`runs/r27_run.rst`) is `make signoff` from an
+empty build folder on commit `0726e7d`, with no change during the run: it
+missed setup by 0.077 ns on one path (a `sg13g2_nand2b_1` driving a
+143 fF wire) and passed every other check and every own check. `make
+eco-final` now mends such a path with a buffer (`3ddd6fa`); run r27e is
+r27's database after that step, the layout that the current scripts make
+from an empty folder. Sign-off on r27e (`signoff run` with `--record`:
+SIGNOFF FAIL with 30 checks passed, slack 42 of 42 and faults 15 of 15;
+only `rebuilt` failed, since that run began before `make handoff` had
+written r27e's views, and `signoff run --only rebuilt` then passed 11 of
+11 with the committed views) and every own check passed. The views in
+`views/` and `runs/signoff.csv` are from it (label r27e). Run r26
+(`runs/r26_closure.rst`, SIGNOFF PASS, and `--release` passed on it) came
+from a checkout brought forward during the run and two `make eco-final`
+runs on two commits. The figures in the second table come from r24
+unless a row names a later run.
 
 To rebuild release 1.1 or 1.0: `git checkout 2616141` (or `40c980c`) and
 `make signoff` in a clean checkout with an empty build folder.
@@ -46,21 +52,21 @@ Release 2.0's memory test, as measured:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r26 |
-| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r26 |
+| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r27e |
+| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r27e |
 | Requests during traffic, reset, scan shift | LLRs bit-exact, enable rule held | every case of the bench passes, with the SRAM models' assertions | bench `test=mbist` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r26 |
-| Setup, recovery, func, slow corner | >= 0 | setup +0.050 ns, recovery +0.188 ns (r26 before `make eco-final`: recovery -0.130 ns) | r26, signoff |
-| Hold | >= 0 | +0.075 ns (fast corner); removal at the reset synchronizer in shift +0.104 ns | r26, signoff |
-| Fanout, slew, load | the kit's limits | electrical 19 of 19 | r26, signoff |
-| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.873 to 1.213 ns over the register mean | r26, own routed check |
-| Register clock band | 0.50 ns of the mean (own) | skew 0.80 ns, earliest 0.448 ns before the mean (r26 before `make eco-final`: 61 pins 0.55 ns early) | r26, own routed check |
-| Input antenna diodes | beside each input's first gate | 35 of 35 gates | r26, own routed check |
-| Placed cells, utilization | 52% | 57,770 cells, 52.2% routed | r26, own routed check |
-| Scan | 8 chains, full scan | 5,324 bits shifted through the final netlist | r26, `make scan-shift` |
-| Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r26, `make check-views` |
-| Extra DRC decks | 0 markers | 0 markers on r26's final GDS (4,007 s), and on its GDS before `make eco-final` (3,866 s) | r26, `make drc-extra` |
-| Power, workload | | 97.40 mW (clock tree 14.98 mW); IR drop 0.150% | r26, signoff |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r27e |
+| Setup, recovery, func, slow corner | >= 0 | setup +0.018 ns, recovery +0.316 ns (r27 before the setup step: setup -0.077 ns) | r27e, signoff |
+| Hold | >= 0 | +0.081 ns (fast corner); removal at the reset synchronizer in shift +0.079 ns | r27e, signoff |
+| Fanout, slew, load | the kit's limits | electrical 19 of 19 | r27e, signoff |
+| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.828 to 1.176 ns over the register mean | r27e, own routed check |
+| Register clock band | 0.50 ns of the mean (own) | skew 0.77 ns, earliest 0.432 ns before the mean | r27e, own routed check |
+| Input antenna diodes | beside each input's first gate | 35 of 35 gates | r27e, own routed check |
+| Placed cells, utilization | 52% | 57,775 cells, 52.2% routed | r27e, own routed check |
+| Scan | 8 chains, full scan | 5,324 bits shifted through the final netlist | r27e, `make scan-shift` |
+| Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r27e, `make check-views` |
+| Extra DRC decks | 0 markers | not run on r27e; 0 markers on r26's final GDS (4,007 s) | r26f, `make drc-extra` |
+| Power, workload | | 97.42 mW (clock tree 14.98 mW); IR drop 0.132% | r27e, signoff |
 | Power, memory test run | reported | 63.75 mW (SRAMs 48.57 mW), typical corner; static IR drop 0.097% | r26f, `make mbist-power` |
 
 ## Targets and measured results
@@ -100,21 +106,19 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Release 2.0 is not declared. `signoff run --release` on r26f's database
-  with the committed views and figures ended SIGNOFF PASS (32 checks,
-  `runs/r26_closure.rst`, section 6); open are `make signoff` from an empty
-  build folder on the release commit and the release record.
-- r26 does not come from one commit alone: its checkout was brought
-  forward twice during the run (the commits between change only scripts
-  of later stages), and `make eco-final` ran twice on it, on two commits.
-  The current scripts differ from r26's clock-tree stage: the reset delay
-  step there now puts a delay cell on `rst_n` where removal is short.
+- Release 2.0 is not declared. Open are `make signoff` from an empty
+  build folder on the release commit (the current scripts, views and
+  figures; r27 and r27e made them in two steps, r27e from r27's routed
+  database) and the release record. `signoff run --release` passed on
+  r26f (`runs/r26_closure.rst`, section 6), not yet on r27e.
+- `make drc-extra` and `make mbist-power` have not run on r27e (their
+  figures are r26f's).
 - The route step's ECO judges the delay cell on `rst_n` with the input
   delay that its SDC carries from the clock-tree stage, 0.28 ns earlier
   than on the routed tree; `make eco-final` corrects the choice
   afterwards. The step itself is not yet changed.
-- The planned size of about 32,000 cells is not met (57,770 routed in
-  r26, 56,227 in r24, at BM_W = 6, the smallest allowed width).
+- The planned size of about 32,000 cells is not met (57,775 routed in
+  r27e, 56,227 in r24, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
   memory test's neighbourhood (verification plan, section 7).
 
