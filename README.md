@@ -113,6 +113,11 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   r26f (`runs/r26_closure.rst`, section 6), not yet on r27e.
 - `make drc-extra` and `make mbist-power` have not run on r27e (their
   figures are r26f's).
+- Setup is thin: +0.018 ns on r27e (`metric_q[15]`, one start register
+  and stage with r27's miss). The route step's setup repair judges a
+  changed net by its placement estimate, and r27's routed wire was
+  longer; `make eco-final` mends only endpoints under 0.01 ns and stages
+  driven by a gate of drive 1.
 - The route step's ECO judges the delay cell on `rst_n` with the input
   delay that its SDC carries from the clock-tree stage, 0.28 ns earlier
   than on the routed tree; `make eco-final` corrects the choice
