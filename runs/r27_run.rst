@@ -131,7 +131,12 @@ That run began before ``make handoff`` had written r27e's views (both
 started at 02:50), so ``rebuilt`` found no file. With the views committed
 (``e4e8d50``), ``signoff run signoff/mummichog_eq.toml --only rebuilt``
 on r27e: PASS, 11 of 11 (SIGNOFF PARTIAL, as for any ``--only`` run).
-r27e has therefore not had one sign-off run that ends SIGNOFF PASS.
+Then, on commit ``68fbf9c`` (r27e's views and ``runs/signoff.csv``
+committed), ``signoff run signoff/mummichog_eq.toml --release -j 8
+--out build/signoff_release`` on r27e, 03:36 to 04:17 UTC: SIGNOFF PASS,
+32 checks passed (``rebuilt`` 11 of 11, ``record`` compared with the
+committed figures, ``faults`` 15 of 15; not applicable: ``frozen``,
+``levels``).
 
 ``metric_q[11]``, r27's miss, now has more slack than ``metric_q[15]``
 (+0.018 ns, the same start register and the same ``fanout4750`` stage),
@@ -170,8 +175,7 @@ power 97.42 mW, every own check passed (``check-routed`` with skew
   in content at ``0726e7d`` and at the current commit, and r27 repeated
   r26's placed database exactly, but a whole run on one commit is what
   shows that the layout, views and figures come back.
-* ``signoff run --release`` on r27e; ``make drc-extra`` and ``make
-  mbist-power`` on r27e.
+* ``make drc-extra`` and ``make mbist-power`` on r27e.
 * The setup step's margin (0.01 ns) leaves ``metric_q[15]`` at
   +0.018 ns; a buffer after its ``sg13g2_buf_2`` stage was not tried to
   the end (section 3).

@@ -18,9 +18,9 @@ and TopMetal1 straps.
 
 **Status: release 1.1 (run r24) is the signed-off release. Release 2.0,
 which adds a memory built-in self-test of the seven SRAMs (specification
-section 10.2), has a layout whose sign-off run passed every check but `rebuilt`, which
-ran before its views were written and passed alone afterwards (run
-r27e), but is not yet released:** `make signoff` from an empty build folder on
+section 10.2), has a layout that passed sign-off with the release bars (run r27e,
+`signoff run --release` with the committed views and figures: SIGNOFF
+PASS, 32 checks) but is not yet released:** `make signoff` from an empty build folder on
 the release commit and the release record are open (see "What is open").
 Release 1.1 is commit `2616141`, the one that carries
 `runs/release_1_1.rst`; `signoff run --release` ended SIGNOFF PASS on r24
@@ -38,7 +38,8 @@ from an empty folder. Sign-off on r27e (`signoff run` with `--record`:
 SIGNOFF FAIL with 30 checks passed, slack 42 of 42 and faults 15 of 15;
 only `rebuilt` failed, since that run began before `make handoff` had
 written r27e's views, and `signoff run --only rebuilt` then passed 11 of
-11 with the committed views) and every own check passed. The views in
+11 with the committed views; then `signoff run --release`: SIGNOFF PASS,
+32 checks) and every own check passed. The views in
 `views/` and `runs/signoff.csv` are from it (label r27e). Run r26
 (`runs/r26_closure.rst`, SIGNOFF PASS, and `--release` passed on it) came
 from a checkout brought forward during the run and two `make eco-final`
@@ -110,7 +111,8 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   build folder on the release commit (the current scripts, views and
   figures; r27 and r27e made them in two steps, r27e from r27's routed
   database) and the release record. `signoff run --release` passed on
-  r26f (`runs/r26_closure.rst`, section 6), not yet on r27e.
+  r26f (`runs/r26_closure.rst`, section 6) and on r27e
+  (`runs/r27_run.rst`, section 6).
 - `make drc-extra` and `make mbist-power` have not run on r27e (their
   figures are r26f's).
 - Setup is thin: +0.018 ns on r27e (`metric_q[15]`, one start register
