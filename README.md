@@ -33,8 +33,8 @@ empty build folder on commit `0726e7d`, with no change during the run: it
 missed setup by 0.077 ns on one path (a `sg13g2_nand2b_1` driving a
 143 fF wire) and passed every other check and every own check. `make
 eco-final` now mends such a path with a buffer (`3ddd6fa`); run r27e is
-r27's database after that step, the layout that the current scripts make
-from an empty folder. Sign-off on r27e (`signoff run` with `--record`:
+r27's database after that step; that the current scripts make the same
+layout from an empty folder is not yet shown by a run. Sign-off on r27e (`signoff run` with `--record`:
 SIGNOFF FAIL with 30 checks passed, slack 42 of 42 and faults 15 of 15;
 only `rebuilt` failed, since that run began before `make handoff` had
 written r27e's views, and `signoff run --only rebuilt` then passed 11 of
