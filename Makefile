@@ -10,7 +10,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay eco-resume eco-final scan-shift reset-xcheck mbist-netlist mbist-power bist-timing clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
+.PHONY: bench function cases drc-extra ci cts route final signoff check-routed eco-replay eco-resume eco-final scan-shift reset-xcheck sram-reset mbist-netlist mbist-power bist-timing clock-report hold-report cts-timing sram-libs rtl-hashes redo-floorplan redo-place synth synth-units floorplan place placed-timing unit-cells check-placed check-constraints layout-image early ci-place clean-flow
 
 # ---------------------------------------------------------------- SRAM views
 # Run-time copies of the SRAM Liberty files with a usable A_DOUT load
@@ -165,6 +165,14 @@ scan-shift:
 reset-xcheck:
 	bash flow/netlist_sim.sh reset $(FINAL_NETLIST)
 
+# No SRAM input reached from rst_n through a register cleared at once
+sram-reset: $(SRAM_LIBS)
+	EQ_NETLIST=$(FINAL_NETLIST) FLOW_HOME=$(FLOW_HOME) SRAM_LIB_DIR=$(WORK_HOME)/sram_lib \
+	  sta -no_init -no_splash -exit flow/sram_reset_paths.tcl > $(WORK_HOME)/sram_reset.log 2>&1 \
+	  || { tail -5 $(WORK_HOME)/sram_reset.log; exit 1; }
+	grep '^SRAM-RESET' $(WORK_HOME)/sram_reset.log | tail -3
+	grep -q '^SRAM-RESET PASS' $(WORK_HOME)/sram_reset.log
+
 # Memory test on the final netlist, fail flags unloaded through the chains
 mbist-netlist:
 	bash flow/netlist_sim.sh mbist $(FINAL_NETLIST) $(RESULTS)/scan_chains.tsv
@@ -210,6 +218,7 @@ signoff: final eco-final handoff
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory sram-reset || status=1; \
 	$(MAKE) --no-print-directory mbist-netlist || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

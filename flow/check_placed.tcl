@@ -436,9 +436,11 @@ check scan_chains {
   set synchronizer {}
   foreach inst [$block getInsts] {
     if {[string match u_reset_sync.* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
-      lappend synchronizer [$inst getName]
+      if {[string match u_reset_sync.stage* [$inst getName]]} {
+        lappend synchronizer [$inst getName]
+      }
       if {[scan_register $inst] || [dict exists $chained [$inst getName]]} {
-        lappend problems "synchronizer stage [$inst getName] is scanned"
+        lappend problems "reset register [$inst getName] is scanned"
       }
     }
     if {[scan_register $inst]} {

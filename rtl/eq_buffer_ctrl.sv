@@ -15,7 +15,7 @@ module eq_buffer_ctrl #(
   input  logic [7:0]                 alloc_known,
   output logic                       alloc_bank,
   output logic                       bank_free,
-  output logic [10:0]                backlog,
+  output logic [10:0]                pending,
 
   input  logic                       fwd_valid,
   input  logic                       fwd_bank,
@@ -26,6 +26,7 @@ module eq_buffer_ctrl #(
 
   input  logic                       almost_full,
   input  logic                       llr_valid,
+  input  logic                       llr_taken,
 
   output logic                       copy_now,
   output logic                       copy_next,
@@ -123,12 +124,12 @@ module eq_buffer_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------- backlog for hold-off rule 3
+  // ---------------------------------------------------------------- LLRs not yet handed over, hold-off rule 3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      backlog <= '0;
+      pending <= '0;
     end else begin
-      backlog <= backlog + (alloc ? {2'b00, alloc_len_m1} + 11'd1 : 11'd0) - 11'(read_issue);
+      pending <= pending + (alloc ? {2'b00, alloc_len_m1} + 11'd1 : 11'd0) - 11'(llr_taken);
     end
   end
 

@@ -5,6 +5,7 @@
 module eq_cfg_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
 
   input  logic        beat_valid,
   input  logic        beat_first,
@@ -26,9 +27,9 @@ module eq_cfg_parser (
   output logic        status_len_error
 );
 
-  // Hold-off rule 3 admits a first symbol while the backward backlog is at
-  // most N + 11 words, so the limit is kept next to CTRL as LEN_M1 + 12.
-  localparam int unsigned BACKLOG_MARGIN = 12;
+  // Hold-off rule 3 admits a first symbol while at most N + 20 LLRs are
+  // still to be handed over, so the limit is kept next to CTRL as LEN_M1 + 21.
+  localparam int unsigned PENDING_MARGIN = 21;
 
   // ---------------------------------------------------------------- address tracking
   logic [9:0] address_q;
@@ -76,12 +77,12 @@ module eq_cfg_parser (
       ctrl_len_m1 <= 9'd511;
       ctrl_shift  <= 3'd0;
       ctrl_set    <= 2'd0;
-      ctrl_limit  <= 11'd511 + 11'(BACKLOG_MARGIN);
+      ctrl_limit  <= 11'd511 + 11'(PENDING_MARGIN);
     end else if (data_beat && hit_ctrl && !ctrl_too_short) begin
       ctrl_len_m1 <= beat_data[8:0];
       ctrl_shift  <= beat_data[11:9];
       ctrl_set    <= beat_data[13:12];
-      ctrl_limit  <= {2'b00, beat_data[8:0]} + 11'(BACKLOG_MARGIN);
+      ctrl_limit  <= {2'b00, beat_data[8:0]} + 11'(PENDING_MARGIN);
     end
   end
 
@@ -117,8 +118,8 @@ module eq_cfg_parser (
   assign clear_cfg = data_beat && hit_clear && beat_data[0];
   assign clear_len = data_beat && hit_clear && beat_data[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       status_cfg_error <= 1'b0;
       status_len_error <= 1'b0;
     end else begin

@@ -5,6 +5,7 @@
 module eq_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic        scan_en,
 
   input  logic        start,
@@ -130,8 +131,6 @@ module eq_mbist (
       hold_q   <= 1'b0;
       enable_q <= 1'b0;
       access_q <= 1'b0;
-      done     <= 1'b0;
-      fail     <= 1'b0;
     end else begin
       case (state_q)
         TEST_IDLE: begin
@@ -169,16 +168,40 @@ module eq_mbist (
           if (step_q == 3'd3) run_q <= 1'b0;
           if (step_q == POST_LENGTH) begin
             state_q <= TEST_DONE;
-            done    <= 1'b1;
-            fail    <= |flags;
           end
         end
 
         default: begin
           if (!start_q) begin
             state_q <= TEST_IDLE;
-            done    <= 1'b0;
-            fail    <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- result ports
+  // The result ports are cleared at once by reset, with the stream ports.
+  always_ff @(posedge gated_clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      done <= 1'b0;
+      fail <= 1'b0;
+    end else begin
+      case (state_q)
+        TEST_IDLE, TEST_WAIT, TEST_SETUP, TEST_MARCH: begin
+        end
+
+        TEST_CLOSE: begin
+          if (step_q == POST_LENGTH) begin
+            done <= 1'b1;
+            fail <= |flags;
+          end
+        end
+
+        default: begin
+          if (!start_q) begin
+            done <= 1'b0;
+            fail <= 1'b0;
           end
         end
       endcase

@@ -8,6 +8,7 @@ module eq_out_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic        scan_en,
 
   input  logic        push,
@@ -16,6 +17,7 @@ module eq_out_fifo #(
   input  logic        push_last,
   output logic        almost_full,
   output logic        drained,
+  output logic        taken_q,
 
   output logic [11:0] m_axis_tdata,
   output logic [8:0]  m_axis_tuser,
@@ -37,8 +39,8 @@ module eq_out_fifo #(
   assign fifo_empty = (write_ptr_q == read_ptr_q);
   assign count      = write_ptr_q - read_ptr_q;
 
-  // m_axis_tready reaches only this term, the valid flag, the read pointer
-  // and the output register's clock gate.
+  // m_axis_tready reaches only this term, the valid flag, the read pointer,
+  // the handshake register and the output register's clock gate.
   assign pop = !fifo_empty && (!m_axis_tvalid || m_axis_tready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,13 +97,22 @@ module eq_out_fifo #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (pop) begin
       m_axis_tvalid <= 1'b1;
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- handshake, one edge late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= m_axis_tvalid && m_axis_tready;
     end
   end
 

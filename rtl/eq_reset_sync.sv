@@ -6,11 +6,13 @@ module eq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic rst_port_n,
   output logic rst_sync_n
 );
 
   logic stage1_q;
   logic stage2_q;
+  logic edge_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -22,7 +24,15 @@ module eq_reset_sync (
     end
   end
 
+  // The core reset is asserted at the first edge after rst_n falls, so no
+  // SRAM pin changes between edges. The port registers are reset at once
+  // and released with the core, one edge after the second stage.
+  always_ff @(posedge clk) begin
+    edge_q <= stage2_q;
+  end
+
   // Scan must reach every reset pin, so test mode takes the raw port
-  assign rst_sync_n = test_mode ? rst_n : stage2_q;
+  assign rst_sync_n = test_mode ? rst_n : edge_q;
+  assign rst_port_n = test_mode ? rst_n : (stage2_q && edge_q);
 
 endmodule

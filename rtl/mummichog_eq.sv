@@ -46,11 +46,13 @@ module mummichog_eq #(
 
   // ---------------------------------------------------------------- reset
   logic rst_sync_n;
+  logic rst_port_n;
 
   eq_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
+    .rst_port_n (rst_port_n),
     .rst_sync_n (rst_sync_n)
   );
 
@@ -72,7 +74,7 @@ module mummichog_eq #(
 
   logic        alloc_bank;
   logic        bank_free;
-  logic [10:0] backlog;
+  logic [10:0] pending;
   logic        copy_now;
   logic        copy_next;
   logic        bwd_valid;
@@ -114,6 +116,7 @@ module mummichog_eq #(
   logic [5:0]  llr_q;
   logic        almost_full;
   logic        output_drained;
+  logic        output_taken;
 
   // ---------------------------------------------------------------- input register, edge 0
   // s_axis_tready is a register, so the decision to accept a beat is made
@@ -272,10 +275,10 @@ module mummichog_eq #(
   // input register, because that beat's write lands only at this edge.
   logic go_next;
   logic ready_next;
-  logic backlog_fits;
+  logic pending_fits;
 
-  assign backlog_fits = (backlog <= ctrl_limit);
-  assign go_next      = set_ready && bank_free && backlog_fits && !config_beat && !head_moves;
+  assign pending_fits = (pending <= ctrl_limit);
+  assign go_next      = set_ready && bank_free && pending_fits && !config_beat && !head_moves;
 
   // The input must stay closed from an early tlast until the fillers are
   // made. A beat taken at this edge is seen only in the next cycle, so its
@@ -306,13 +309,19 @@ module mummichog_eq #(
 
   assign packet_open_next = (ready_q && s_axis_tvalid) ? !s_axis_tlast : packet_open_q;
 
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next && (packet_open_next || !test_close);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      ready_q       <= 1'b0;
       go_q          <= 1'b0;
       packet_open_q <= 1'b0;
     end else begin
-      ready_q       <= ready_next && (packet_open_next || !test_close);
       go_q          <= go_next;
       packet_open_q <= packet_open_next;
     end
@@ -416,6 +425,7 @@ module mummichog_eq #(
   eq_cfg_parser u_cfg (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .rst_port_n       (rst_port_n),
     .beat_valid       (take_config),
     .beat_first       (beat_first),
     .beat_data        (in_data_q),
@@ -514,7 +524,7 @@ module mummichog_eq #(
     .alloc_known    (known),
     .alloc_bank     (alloc_bank),
     .bank_free      (bank_free),
-    .backlog        (backlog),
+    .pending        (pending),
     .fwd_valid      (smp_valid_q),
     .fwd_bank       (smp_bank_q),
     .fwd_index      (smp_index_q),
@@ -523,6 +533,7 @@ module mummichog_eq #(
     .fwd_alpha      (alpha),
     .almost_full    (almost_full),
     .llr_valid      (llr_valid),
+    .llr_taken      (output_taken),
     .copy_now       (copy_now),
     .copy_next      (copy_next),
     .bwd_valid      (bwd_valid),
@@ -609,6 +620,7 @@ module mummichog_eq #(
   eq_out_fifo u_ofifo (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .rst_port_n    (rst_port_n),
     .scan_en       (scan_en),
     .push          (llr_valid),
     .push_llr      ({llr_q, llr_i}),
@@ -616,6 +628,7 @@ module mummichog_eq #(
     .push_last     (llr_tag[9]),
     .almost_full   (almost_full),
     .drained       (output_drained),
+    .taken_q       (output_taken),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (m_axis_tvalid),
@@ -628,8 +641,8 @@ module mummichog_eq #(
 
   assign symbol_waiting = in_valid_q && (burst_head || (packet_q == PACKET_BURST));
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       status_idle <= 1'b1;
     end else begin
       status_idle <= !symbol_waiting && buffer_idle && output_drained;
@@ -642,24 +655,25 @@ module mummichog_eq #(
   assign test_quiet = !ready_q && !in_valid_q && buffer_idle && output_drained && store_quiet;
 
   eq_mbist u_mbist (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .scan_en   (scan_en),
-    .start     (mbist_start),
-    .quiet     (test_quiet),
-    .close     (test_close),
-    .run_q     (test_run),
-    .hold_q    (test_hold),
-    .enable_q  (test_enable),
-    .access_q  (test_access),
-    .write_q   (test_write),
-    .address_q (test_address),
-    .value_q   (test_value),
-    .checker_q (test_checker),
-    .masked_q  (test_masked),
-    .flags     (test_fail),
-    .done      (mbist_done),
-    .fail      (mbist_fail)
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .rst_port_n (rst_port_n),
+    .scan_en    (scan_en),
+    .start      (mbist_start),
+    .quiet      (test_quiet),
+    .close      (test_close),
+    .run_q      (test_run),
+    .hold_q     (test_hold),
+    .enable_q   (test_enable),
+    .access_q   (test_access),
+    .write_q    (test_write),
+    .address_q  (test_address),
+    .value_q    (test_value),
+    .checker_q  (test_checker),
+    .masked_q   (test_masked),
+    .flags      (test_fail),
+    .done       (mbist_done),
+    .fail       (mbist_fail)
   );
 
 endmodule

@@ -178,11 +178,13 @@ module eq_sram_fault_shell #(
   // ------------------------------------------------------------------ port checks
   // A_BIST_EN may change only with both ports idle at the edge before and
   // the edge after the change (outside reset). In scan shift both ports
-  // are idle, and in reset the functional port is.
+  // are idle, and in reset the functional port is from the second edge on,
+  // because the access in flight completes at the first.
   logic enable_before;
   logic idle_before;
   logic idle_now;
-  bit   history = 1'b0;
+  bit   history      = 1'b0;
+  bit   reset_before = 1'b0;
 
   task automatic violation(string text);
     violations = violations + 1;
@@ -192,7 +194,7 @@ module eq_sram_fault_shell #(
   always @(posedge A_CLK) begin
     idle_now = (A_MEN === 1'b0) && (A_BIST_MEN === 1'b0);
     if (reset_low) begin
-      if (A_MEN !== 1'b0) violation("functional A_MEN not low while rst_n is low");
+      if (reset_before && A_MEN !== 1'b0) violation("functional A_MEN not low after the first edge of reset");
       history = 1'b0;
     end else begin
       if (history && (A_BIST_EN !== enable_before) && !(idle_before && idle_now)) begin
@@ -206,6 +208,7 @@ module eq_sram_fault_shell #(
     end
     enable_before = A_BIST_EN;
     idle_before   = idle_now;
+    reset_before  = reset_low;
   end
 
 endmodule

@@ -471,9 +471,9 @@ module mummichog_eq_tb;
       in_handshake  = s_axis_tvalid && s_axis_tready;
       out_handshake = m_axis_tvalid && m_axis_tready;
 
-      // No transfer on the edges that still hold the logic in reset: two
+      // No transfer on the edges that still hold the logic in reset: three
       // behind the synchronizer, one when test_mode bypasses it.
-      if (since_release <= (test_mode ? 1 : 2)) begin
+      if (since_release <= (test_mode ? 1 : 3)) begin
         if (s_axis_tready) fail("s_axis_tready high before reset is released");
         if (m_axis_tvalid) fail("m_axis_tvalid high before reset is released");
       end
@@ -639,7 +639,7 @@ module mummichog_eq_tb;
       // sampled low at edge W, mbist_done falls after edge W + 1. After a
       // reset the request counts from the first edge out of reset.
       if (mbist_fail && !mbist_done) fail("mbist_fail high without mbist_done");
-      if (mbist_start && test_sampled < 0 && since_release > (test_mode ? 1 : 2)) begin
+      if (mbist_start && test_sampled < 0 && since_release > (test_mode ? 1 : 3)) begin
         test_sampled    = cycle;
         test_sampled_ns = $realtime;
       end
