@@ -15,6 +15,7 @@ module eq_buffer_ctrl #(
   input  logic [7:0]                 alloc_known,
   output logic                       alloc_bank,
   output logic                       bank_free,
+  output logic [10:0]                backlog,
   output logic [10:0]                pending,
 
   input  logic                       fwd_valid,
@@ -124,12 +125,18 @@ module eq_buffer_ctrl #(
     end
   end
 
-  // ---------------------------------------------------------------- LLRs not yet handed over, hold-off rule 3
+  // ---------------------------------------------------------------- words still to read and LLRs still to hand over, hold-off rule 3
+  logic [10:0] alloc_words;
+
+  assign alloc_words = alloc ? {2'b00, alloc_len_m1} + 11'd1 : 11'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      backlog <= '0;
       pending <= '0;
     end else begin
-      pending <= pending + (alloc ? {2'b00, alloc_len_m1} + 11'd1 : 11'd0) - 11'(llr_taken);
+      backlog <= backlog + alloc_words - 11'(read_issue);
+      pending <= pending + alloc_words - 11'(llr_taken);
     end
   end
 

@@ -15,7 +15,8 @@ module eq_cfg_parser (
   output logic [8:0]  ctrl_len_m1,
   output logic [2:0]  ctrl_shift,
   output logic [1:0]  ctrl_set,
-  output logic [10:0] ctrl_limit,
+  output logic [10:0] ctrl_backlog_limit,
+  output logic [10:0] ctrl_pending_limit,
   output logic [7:0]  known,
 
   output logic        wr_valid,
@@ -27,8 +28,10 @@ module eq_cfg_parser (
   output logic        status_len_error
 );
 
-  // Hold-off rule 3 admits a first symbol while at most N + 20 LLRs are
-  // still to be handed over, so the limit is kept next to CTRL as LEN_M1 + 21.
+  // Hold-off rule 3 admits a first symbol while at most N + 11 words are
+  // still to be read and at most N + 20 LLRs are still to be handed over,
+  // so both limits are kept next to CTRL.
+  localparam int unsigned BACKLOG_MARGIN = 12;
   localparam int unsigned PENDING_MARGIN = 21;
 
   // ---------------------------------------------------------------- address tracking
@@ -74,15 +77,17 @@ module eq_cfg_parser (
   // ---------------------------------------------------------------- CTRL and KNOWN
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_len_m1 <= 9'd511;
-      ctrl_shift  <= 3'd0;
-      ctrl_set    <= 2'd0;
-      ctrl_limit  <= 11'd511 + 11'(PENDING_MARGIN);
+      ctrl_len_m1        <= 9'd511;
+      ctrl_shift         <= 3'd0;
+      ctrl_set           <= 2'd0;
+      ctrl_backlog_limit <= 11'd511 + 11'(BACKLOG_MARGIN);
+      ctrl_pending_limit <= 11'd511 + 11'(PENDING_MARGIN);
     end else if (data_beat && hit_ctrl && !ctrl_too_short) begin
-      ctrl_len_m1 <= beat_data[8:0];
-      ctrl_shift  <= beat_data[11:9];
-      ctrl_set    <= beat_data[13:12];
-      ctrl_limit  <= {2'b00, beat_data[8:0]} + 11'(PENDING_MARGIN);
+      ctrl_len_m1        <= beat_data[8:0];
+      ctrl_shift         <= beat_data[11:9];
+      ctrl_set           <= beat_data[13:12];
+      ctrl_backlog_limit <= {2'b00, beat_data[8:0]} + 11'(BACKLOG_MARGIN);
+      ctrl_pending_limit <= {2'b00, beat_data[8:0]} + 11'(PENDING_MARGIN);
     end
   end
 

@@ -60,7 +60,8 @@ module mummichog_eq #(
   logic [8:0]  ctrl_len_m1;
   logic [2:0]  ctrl_shift;
   logic [1:0]  ctrl_set;
-  logic [10:0] ctrl_limit;
+  logic [10:0] ctrl_backlog_limit;
+  logic [10:0] ctrl_pending_limit;
   logic [7:0]  known;
   logic        cfg_wr_valid;
   logic [5:0]  cfg_wr_address;
@@ -74,6 +75,7 @@ module mummichog_eq #(
 
   logic        alloc_bank;
   logic        bank_free;
+  logic [10:0] backlog;
   logic [10:0] pending;
   logic        copy_now;
   logic        copy_next;
@@ -275,10 +277,10 @@ module mummichog_eq #(
   // input register, because that beat's write lands only at this edge.
   logic go_next;
   logic ready_next;
-  logic pending_fits;
+  logic backlog_fits;
 
-  assign pending_fits = (pending <= ctrl_limit);
-  assign go_next      = set_ready && bank_free && pending_fits && !config_beat && !head_moves;
+  assign backlog_fits = (backlog <= ctrl_backlog_limit) && (pending <= ctrl_pending_limit);
+  assign go_next      = set_ready && bank_free && backlog_fits && !config_beat && !head_moves;
 
   // The input must stay closed from an early tlast until the fillers are
   // made. A beat taken at this edge is seen only in the next cycle, so its
@@ -423,24 +425,25 @@ module mummichog_eq #(
 
   // ---------------------------------------------------------------- configuration
   eq_cfg_parser u_cfg (
-    .clk              (clk),
-    .rst_n            (rst_sync_n),
-    .rst_port_n       (rst_port_n),
-    .beat_valid       (take_config),
-    .beat_first       (beat_first),
-    .beat_data        (in_data_q),
-    .len_error        (early_end || late_end),
-    .ctrl_len_m1      (ctrl_len_m1),
-    .ctrl_shift       (ctrl_shift),
-    .ctrl_set         (ctrl_set),
-    .ctrl_limit       (ctrl_limit),
-    .known            (known),
-    .wr_valid         (cfg_wr_valid),
-    .wr_address       (cfg_wr_address),
-    .wr_lane          (cfg_wr_lane),
-    .wr_data          (cfg_wr_data),
-    .status_cfg_error (status_cfg_error),
-    .status_len_error (status_len_error)
+    .clk                (clk),
+    .rst_n              (rst_sync_n),
+    .rst_port_n         (rst_port_n),
+    .beat_valid         (take_config),
+    .beat_first         (beat_first),
+    .beat_data          (in_data_q),
+    .len_error          (early_end || late_end),
+    .ctrl_len_m1        (ctrl_len_m1),
+    .ctrl_shift         (ctrl_shift),
+    .ctrl_set           (ctrl_set),
+    .ctrl_backlog_limit (ctrl_backlog_limit),
+    .ctrl_pending_limit (ctrl_pending_limit),
+    .known              (known),
+    .wr_valid           (cfg_wr_valid),
+    .wr_address         (cfg_wr_address),
+    .wr_lane            (cfg_wr_lane),
+    .wr_data            (cfg_wr_data),
+    .status_cfg_error   (status_cfg_error),
+    .status_len_error   (status_len_error)
   );
 
   eq_centroid_store u_cstore (
@@ -524,6 +527,7 @@ module mummichog_eq #(
     .alloc_known    (known),
     .alloc_bank     (alloc_bank),
     .bank_free      (bank_free),
+    .backlog        (backlog),
     .pending        (pending),
     .fwd_valid      (smp_valid_q),
     .fwd_bank       (smp_bank_q),
