@@ -30,7 +30,7 @@
       "+test=long_short",
       "+test=config_changes +then=centroid_writes",
       "+test=errors",
-      "+test=backpressure",
+      "+test=backpressure +then=stall_latency",
       "+test=late_select",
       "+test=copy_pending",
       "+test=known_pinning +then=reset_random",

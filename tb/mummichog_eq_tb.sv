@@ -24,6 +24,7 @@ module mummichog_eq_tb;
   localparam logic [3:0] OP_BEAT        = 4'd0;
   localparam logic [3:0] OP_IDLE        = 4'd1;
   localparam logic [3:0] OP_READY       = 4'd2;
+  localparam logic [3:0] OP_WAIT        = 4'd3;
   localparam logic [3:0] OP_QUIET       = 4'd4;
   localparam logic [3:0] OP_ARM_RESET   = 4'd5;
   localparam logic [3:0] OP_SEGMENT     = 4'd6;
@@ -603,6 +604,8 @@ module mummichog_eq_tb;
             end else if (last_ready_low < first_cycle[burst]) begin
               latency = cycle - end_cycle[burst];
               latency_checked++;
+              if (trace) $display("trace %0d: burst %0d of %0d symbols, last LLR %0d cycles after its input ended",
+                                  cycle, burst, burst_length[burst], latency);
               if (latency - burst_length[burst] > tail_max) tail_max = latency - burst_length[burst];
               if (latency > burst_length[burst] + LATENCY_MARGIN)
                 fail($sformatf("burst %0d of %0d symbols (%0d filler, s_axis_tready low for %0d cycles after tlast): last LLR %0d cycles after its input ended, bound %0d",
@@ -751,6 +754,10 @@ module mummichog_eq_tb;
             end
             ready_lfsr = {4'd0, command[59:32]} | 32'h1;
             sp++;
+          end
+          OP_WAIT: begin
+            if (out_ptr >= int'(command[31:0])) sp++;
+            else decode = 0;
           end
           OP_QUIET: begin
             if (!quiet_active) begin
