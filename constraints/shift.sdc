@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
 # ---------------------------------------------------------------- test controls
-# shift mode: every scan register takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its change before and after a capture
+# cycle is timed with the port budget below.
 # shift mode: scan drives every reset pin through the synchronizer bypass
 set_case_analysis 1 [get_ports test_mode]
 
