@@ -48,10 +48,11 @@ named by their plusargs, as listed in the Mummichog-EQ verification plan.
      - A 32-symbol burst after a 512-symbol burst was accepted at once and
        waited for the long backward pass, so its last LLR left about 508
        cycles after its last symbol against a bound of 56.
-     - Hold-off rule 3 admits a first symbol only when the backward work
-       left lets the burst meet N + 24, and never delays equal lengths
+     - Hold-off rule 3 admits a first symbol only when the words still to
+       read and the LLRs still to hand over let the burst meet N + 24, also
+       after an output stall, and never delays equal lengths
        (specification, section 8.3).
-     - ``test=long_short``
+     - ``test=long_short``, ``then=stall_latency``
    * - R4
      - high
      - After reset ``u_bmu_fwd`` loaded set 0 before set 0 was written. The
@@ -464,8 +465,11 @@ and its results are kept where it covers a case.
        before and after. A reset in a run dropped it the same way.
      - The run waits for the store to be quiet. The wrapper holds
        ``A_MEN`` low from its registered hold to the end of the run and in
-       reset, and ``A_BIST_EN`` changes only with both ports idle at the
-       edges before and after (specification, sections 10.3 and 10.7).
+       reset from its first edge on, and outside reset ``A_BIST_EN``
+       changes only with both ports idle at the edges before and after.
+       Reset is asserted at a clock edge on every register that reaches a
+       macro input, so a reset in a run clears ``A_BIST_EN`` at an edge
+       (specification, sections 2, 10.3 and 10.7).
      - directed simulation: a request held through reset started its run 13
        edges after the release, after the load of set 0; a request during a
        packet that wrote set 0 started after the reload; a reset in a run
@@ -473,7 +477,8 @@ and its results are kept where it covers a case.
        one of 161 changes of ``A_BIST_EN``; testbench run ``test=mbist``:
        the same cases, with the SRAM models asserting the rule on every
        macro outside reset, both ports idle in scan shift and ``A_MEN`` low
-       in reset
+       in reset from its second edge; ``make sram-reset``: no macro input
+       reached from ``rst_n`` through a clear or set
    * - M3
      - high
      - The flow's SRAM clock steps took only ``A_CLK`` off the tree and gave

@@ -220,9 +220,11 @@ of the port registers' mean (sign-off's band is 0.5 ns).
 The specification's budgets count from the mean clock arrival at the
 registers: 3.5 ns outside the block on the west stream and 4.35 ns on the
 east stream and the north ports, within the 8.70 ns period, and 10.0 ns on
-every port in shift at 40.0 ns. In functional mode the scan and test
-inputs are held by case analysis and ``rst_n`` has a plain bound of
-8.70 ns, so these inputs are judged in the shift rows only. The numeric
+every port in shift at 40.0 ns. In functional mode ``scan_en`` and
+``test_mode`` are held at 0 by case analysis and ``rst_n`` has a plain bound
+of 8.70 ns, so these inputs are judged in the shift rows only. In shift only
+``test_mode`` is held (at 1), so a change of ``scan_en`` before and after a
+capture cycle is timed there with the 10.0 ns budget. The numeric
 constraint files give them as plain numbers for each corner, with a comment
 showing the insertion that they assume. The slack of each group against its
 budget follows, from the timing models with the specification's
@@ -257,12 +259,19 @@ every port in r27e (section 11).
 8. Reset
 ========
 
-``rst_n`` is asserted asynchronously and released through the two-flop
-reset synchronizer ``eq_reset_sync``. It must be held low for at least two
-``clk`` cycles. In ``test_mode`` the synchronizer is bypassed and ``rst_n``
+``rst_n`` is released through the two-flop reset synchronizer
+``eq_reset_sync`` at the third rising edge of ``clk`` after it rises. It is
+asserted at once on the stream, status and memory test ports, and at the next
+edge of ``clk`` on the rest of the block, so no SRAM input changes between
+clock edges. It must be held low for at least two ``clk`` cycles, with
+``clk`` running. In ``test_mode`` the synchronizer is bypassed and ``rst_n``
 drives every register's reset directly, so the tester controls reset in
 shift. The chip's reset controller can drive the four instances from one
 net, since each instance releases its reset on its own clock edge.
+
+Assertion of ``rst_n`` drops ``s_axis_tready`` and ``m_axis_tvalid`` at once,
+so each stream peer must be reset with the block, or get the assertion from
+a register on ``clk``.
 
 9. Scan and test
 ================
@@ -270,9 +279,9 @@ net, since each instance releases its reset on its own clock edge.
 9.1 Scan chains
 ---------------
 
-Every register except the two synchronizer stages is a scan register, in 8
-chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chain
-order is in ``scan_chains.tsv``. The chains are listed below.
+Every register except the three registers of the reset synchronizer is a scan
+register, in 8 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
+and the chain order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
@@ -310,8 +319,8 @@ and reads two outputs, all on the north edge.
 Port               Dir    Use
 =================  =====  ================================================
 ``mbist_start``    in     held high to request a run
-``mbist_done``     out    high once the run has ended, until
-                          ``mbist_start`` is sampled low
+``mbist_done``     out    high once the run has ended, until the edge
+                          after the one that samples ``mbist_start`` low
 ``mbist_fail``     out    with ``mbist_done``, 1 if any macro failed
 =================  =====  ================================================
 
@@ -332,8 +341,8 @@ A run is used from the chip in these steps:
    (``scan_en`` and ``test_mode`` high, 25 MHz), and read the fail flags at
    the positions given in ``scan_flags.tsv`` and below. A flag is 1 for a
    macro that failed.
-6. Drop ``mbist_start``. ``mbist_done`` and ``mbist_fail`` fall at the next
-   edge.
+6. Drop ``mbist_start``. ``mbist_done`` and ``mbist_fail`` fall at the edge
+   after the one that samples it low.
 7. Reset the block and write CTRL, KNOWN and the four centroid sets again
    before the next burst, because a run leaves every SRAM's contents
    undefined.

@@ -100,9 +100,11 @@ handles a disagreement as follows, and sets ``status_len_error`` in both cases.
 
 The first beat of a configuration packet holds a register address in
 ``tdata[9:0]``. Each later beat writes one 16-bit register, starting at that
-address and counting up by one for each beat. A packet with only the address
-beat writes nothing. ``tdata[15:10]`` of the address beat must be zero;
-otherwise the whole packet is discarded and ``status_cfg_error`` is set.
+address and counting up by one for each beat, from 0x3FF on to 0x000. A
+packet that runs past 0x3FF therefore goes on to write CTRL, KNOWN and
+STATUS_CLEAR. A packet with only the address beat writes nothing.
+``tdata[15:10]`` of the address beat must be zero; otherwise the whole packet
+is discarded and ``status_cfg_error`` is set.
 
 A write takes effect in the cycle after its beat is accepted. A burst uses
 the CTRL and KNOWN values that are in force when its first symbol is accepted.
@@ -161,8 +163,9 @@ component. For N = 4 every symbol of the burst is known.
 ----------------
 
 Writing 1 to bit 0 clears ``status_cfg_error``, and writing 1 to bit 1 clears
-``status_len_error``. An error that occurs in the same cycle as the clear
-leaves its flag set.
+``status_len_error``. Errors and clears act in the order of their beats in
+the stream. An error that occurs in the same cycle as the clear leaves its
+flag set.
 
 3.4 CENTROID
 ------------
@@ -172,6 +175,8 @@ select the set and bits 5:0 select a 16-bit lane (0 to 47) of the set's
 768-bit vector. Lane l holds bits 16l+15 down to 16l. The layout of the vector
 is given in the specification, section 5.1. Centroid contents are undefined
 after power-up and after a memory test run, and are kept through a reset.
+A centroid write whose beat is accepted at the last edge before ``rst_n``
+falls may be lost. Every other word is kept.
 
 4. Output stream
 ================
@@ -189,18 +194,22 @@ Field               Content
 ==================  ==========================================================
 
 A positive LLR favours bit value 0. ``m_axis_tvalid`` can stay low between
-beats of one burst only while the output has been stalled.
+beats of one burst only while the output is stalled and within 24 cycles
+after the last edge that samples ``m_axis_tready`` low.
 
 5. Status
 =========
 
-The status outputs are registered and change only on ``clk``.
+The status outputs are registered and change only on ``clk``, except that
+reset sets them at once (``status_idle`` high, the others low).
 
 ======================  ======================================================
 Output                  High when
 ======================  ======================================================
 ``status_idle``         no burst symbol is held anywhere in the block and the
-                        output stream is empty
+                        output stream is empty. It falls at the edge after a
+                        burst's first symbol is accepted, and rises at the
+                        edge after the handshake of the last LLR in the block.
 ``status_cfg_error``    set by a configuration error, until cleared or reset
 ``status_len_error``    set by a burst length error, until cleared or reset
 ======================  ======================================================
@@ -211,9 +220,12 @@ Output                  High when
 6.1 Input
 ---------
 
-``s_axis_tready`` is low during reset and for a few cycles after it, and
-while a memory test is requested, from the end of the packet in progress
-(section 8). Otherwise configuration beats are accepted at one per cycle.
+``s_axis_tready`` is low during reset and until the first edge after its
+release, which loads it high. It is also low while a memory test is
+requested, from the end of the packet in progress (section 8). Otherwise
+configuration beats are accepted at one per cycle. While a first symbol would
+be held off, the first beat of a packet and the beat after it can each wait
+one cycle.
 Burst symbols after the first are accepted at one per cycle, except while
 filler symbols of an early end are made. The first symbol of a burst is held
 off (the block may take the first symbol and hold the second) until all of
@@ -223,19 +235,21 @@ the following hold:
    the last selection change and the last write into that set.
 2. A bank is free, because the backward pass has read symbol 0 of the burst
    that last used it.
-3. The backward work left on earlier bursts is short enough for this burst to
-   meet its latency bound (section 6.3).
+3. Earlier bursts leave at most N + 11 words for the backward pass to read
+   and at most N + 20 LLRs to hand over, so that this burst meets its
+   latency bound (section 6.3).
 4. The last beat of a configuration packet has been written, which takes one
-   cycle. A first symbol that follows a configuration packet without a gap is
-   therefore held for one cycle.
+   cycle, and two for a centroid write. A first symbol right behind a
+   configuration packet is therefore held for one cycle, two behind a
+   centroid write, and one offered after a single idle cycle waits one cycle.
 
 With bursts of one length, 16 or more idle cycles after each burst, at least
-one idle cycle after each configuration packet, and the output always ready,
-no burst is held off. This holds when a configuration
-packet that changes the set or writes centroids of the current set ends at
-least 14 cycles before the next burst's first symbol. A later packet holds the
-first symbol until the set is loaded again, which takes at most 16 cycles
-after the packet's last beat.
+two idle cycles after each configuration packet, and the output always ready,
+no burst is held off. This holds when a configuration packet that changes the
+set or writes centroids of the current set ends at least 14 cycles (15 for a
+centroid write into the current set) before the next burst's first symbol.
+A later packet holds the first symbol until the set is loaded again, which
+takes at most 16 cycles after the packet's last beat.
 
 6.2 Output
 ----------
@@ -284,13 +298,16 @@ pending                                at rest
 7. Reset
 ========
 
-``rst_n`` low asserts reset at once, without a clock. Reset is released on the
-second rising edge of ``clk`` after ``rst_n`` rises. The minimum reset pulse
-is 2 clock cycles. Reset clears every burst in flight, the output stream,
-both banks, the status flags, and the CTRL and KNOWN registers. It does not
-clear the centroid SRAM. During reset ``s_axis_tready`` and
-``m_axis_tvalid`` are low, so no port takes or gives a beat. Reset also ends
-a memory test run and clears ``mbist_done`` and ``mbist_fail``.
+``rst_n`` low asserts reset at once, without a clock, on ``s_axis_tready``,
+``m_axis_tvalid``, the status outputs, ``mbist_done`` and ``mbist_fail``, and
+at the next rising edge of ``clk`` on the rest of the block, so ``clk`` must
+run during reset. Reset is released on the third rising edge of ``clk`` after
+``rst_n`` rises. The minimum reset pulse is 2 clock cycles. Reset clears every
+burst in flight, the output stream, both banks, the status flags, and the CTRL
+and KNOWN registers. It does not clear the centroid SRAM. During reset
+``s_axis_tready`` and ``m_axis_tvalid`` are low, so no port takes or gives a
+beat. Reset also ends a memory test run and clears ``mbist_done`` and
+``mbist_fail``.
 
 After reset the forward branch-metric unit loads set 0. A burst that is sent
 before set 0 has been written gets undefined LLRs. A write into set 0 after
@@ -346,8 +363,8 @@ The table gives the outcome when a run is cut short or its request changes.
 ======================================  ========================================
 Case                                    Outcome
 ======================================  ========================================
-``mbist_start`` falls before the run    The request is withdrawn, nothing is
-starts                                  tested and ``mbist_done`` stays low. The
+``mbist_start`` sampled low before      The request is withdrawn, nothing is
+the edge at which the run starts        tested and ``mbist_done`` stays low. The
                                         input reopens two cycles after the edge
                                         that samples ``mbist_start`` low.
 ``mbist_start`` falls during a run      The run completes, and ``mbist_done``

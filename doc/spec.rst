@@ -37,14 +37,30 @@ Mode        ``scan_en``  ``test_mode``  Period      Use
 ==========  ===========  =============  ==========  =============================
 
 Setup uncertainty is 260 ps and hold uncertainty 50 ps in both modes. The
-memory test (section 10.2) runs in ``func`` mode on ``clk`` and adds no mode
-or clock.
+``shift`` constraints leave ``scan_en`` free, so that its change before and
+after a capture cycle is timed in that mode. The memory test (section 10.2)
+runs in ``func`` mode on ``clk`` and adds no mode or clock.
 
-``rst_n`` is asserted asynchronously and released through a two-flop reset
-synchronizer (``eq_reset_sync``). In ``test_mode`` the synchronizer is
+``rst_n`` is released through a two-flop reset synchronizer
+(``eq_reset_sync``), whose second stage is sampled by a third register
+without reset. Two resets are made from them:
+
+==================  ========================  =====================================================
+Reset               Asserted                  Registers
+==================  ========================  =====================================================
+``rst_port_n``      at once, without a clock  ``s_axis_tready``, ``m_axis_tvalid``, ``status_*``,
+                                              ``mbist_done`` and ``mbist_fail``
+``rst_sync_n``      at the first rising edge  every other register with a reset
+                    of ``clk`` after
+                    ``rst_n`` falls
+==================  ========================  =====================================================
+
+Both are released at the third rising edge after ``rst_n`` rises. Because
+the core is cleared at a clock edge, no SRAM input changes between edges
+when reset is asserted (section 10.7), and no register cleared at once
+reaches an SRAM input through logic. In ``test_mode`` the synchronizer is
 bypassed, so scan controls every reset pin. The minimum reset pulse is two
-clock cycles: the synchronizer needs one edge to load its first stage, and
-every other register is cleared asynchronously.
+clock cycles, and ``clk`` must run during it.
 
 2.1 Clock tree
 --------------
@@ -311,9 +327,10 @@ t+N+12         LLR of symbol 0 in the output register
 t+N+13         handshake of the last LLR
 =============  ================================================================
 
-The requirement is N + 24. The 11 cycles of margin absorb the hold-off rule
-of section 8.3, which may start a burst's reverse read up to 11 cycles after
-edge t+4.
+The requirement is N + 24. The 11 cycles of margin absorb the work that
+hold-off rule 3 (section 8.3) lets earlier bursts leave: up to 11 words
+still to read, or after an output stall up to N + 20 LLRs still to hand
+over behind the refill of the output FIFO.
 
 After an early end on beat m, N-1-m filler symbols follow the beat with
 ``s_axis_tlast`` at one per cycle, and ``s_axis_tready`` stays low until the
@@ -392,25 +409,28 @@ wins, and the load waits. A write into the set being loaded restarts the load.
 ------------
 
 A first symbol may leave the input register at edge e when all of the
-following hold in the cycle before edge e:
+following hold in the cycle before edge e-1:
 
-1. ``u_bmu_fwd``'s set is current, or the read of its last word is issued in
-   that cycle, and no centroid write is made in that cycle.
+1. ``u_bmu_fwd``'s set is current, or the read of its last word is issued at
+   edge e-1, and no centroid write is made in that cycle.
 2. The bank next in turn is free: the read of word 0 of the burst that last
-   used it has been issued at an earlier edge.
-3. R <= N + 11, where N is the new burst's length and R is the number of
-   words of accepted bursts that the backward pass has still to read. R
-   grows by N when a first symbol leaves the input register and falls by one
-   at every read.
+   used it has been issued at edge e-2 or earlier.
+3. R <= N + 11 and L <= N + 20, where N is the new burst's length, R is
+   the number of words of accepted bursts that the backward pass has still
+   to read, and L is the number of their LLRs not yet handed over. Both grow
+   by N at the edge at which a first symbol leaves the input register. R
+   falls by one at every read, and L at the edge after every output
+   handshake.
 4. No configuration beat is in the input register, because its write lands
-   only at that edge.
+   only at edge e-1.
 
 ``s_axis_tready`` is a register, so the block decides one cycle ahead whether
 to take a beat. While the next beat may be a first symbol (after a packet's
 last beat, or with the input register empty between packets), the ready for
 the next edge is given only if the conditions above already hold. Otherwise
 the ready falls for one cycle. A first symbol that arrives while they do not
-hold waits in the input register, and the second symbol is held.
+hold waits in the input register, and the second symbol is held. The second
+symbol is accepted from the edge at which the first leaves.
 
 The ready also falls at the edge after a beat that ends a burst early, and
 stays low while the fillers are made and while a first symbol with
@@ -419,14 +439,35 @@ stays low while the fillers are made and while a first symbol with
 handshake. This is the only path from an input port that does not end at the
 input register.
 
-Rule 3 bounds the latency as follows. Because of rule 2 only one earlier
-burst can still hold words when the first symbol leaves at edge e. Its last
-symbol came no later than edge e-2, so its reads start no later than edge
-e+2 and its R words are read by edge e+R+1. The new burst's last symbol
-comes no earlier than edge e+N-2, so its own reverse read is due at edge
-e+N+2 or later. With R <= N + 11 the reverse read starts at most 11 cycles
-late, which the margin of section 6.3 covers. With bursts of equal length R
-never exceeds N, so rule 3 never delays them.
+Rule 3 bounds the latency as follows. Let the first symbol be accepted at
+edge a, with ``m_axis_tready`` high from edge a until the burst's last LLR.
+Its last symbol is accepted at edge a+N-1 or later. Because of rule 2 the
+words still to read belong to one earlier burst at most, and that burst's
+last symbol came no later than edge a-1, so its last word is written by edge
+a+2.
+
+If the output FIFO's almost-full flag is low, reads go on at one per cycle
+from edge a+3 at the latest. The R earlier words are read by edge a+R+2, the
+new burst's word 0 by edge a+R+N+2, and its LLR is handed over 10 edges
+later (section 6.2). With R <= N + 11 that is edge a+2N+23, N + 24 cycles
+after edge a+N-1.
+
+If the flag is high, the output drains the FIFO and the output register at
+one beat per edge. The flag falls at the edge after the FIFO count reaches
+6, the first read is issued at the next edge and handed over 10 edges after
+it, and the 7 beats still held fill 7 of those 11 edges. The output is
+therefore idle on at most 4 edges, after which reads go on at one per cycle,
+and the flag does not rise again while the output is ready. L counts at
+least the earlier LLRs not handed over before edge a, so the new burst's
+last LLR is handed over by edge a+L+N+3, which with L <= N + 20 is again
+edge a+2N+23.
+
+A first symbol that leaves the input register later than edge a+1 is judged
+on counts from edge e-2, and its last symbol comes no earlier than edge
+e+N-2, so the bound holds with a cycle to spare. Neither limit depends on
+BM_W. With bursts of equal length and the output always ready, R never
+exceeds N and L exceeds N only by the LLRs of the burst before that are in
+the backward pipeline, so rule 3 never delays them.
 
 A set load reads 12 words. When the set is stale and a burst is waiting for
 its copy, the load's first read is issued at the same edge as that burst's
@@ -435,7 +476,9 @@ CTRL packet at the start of 16 guard cycles, the last word is written at edge
 t+16 of the previous burst's last symbol, and the next first symbol (edge
 t+17) moves on without a hold. A set change whose last beat is accepted at
 edge p starts the load at edge p+2, and the first symbol leaves the input
-register at edge p+14.
+register at edge p+14. A write into the current set whose last beat is
+accepted at edge p starts the load at edge p+3, and the first symbol leaves
+the input register at edge p+15.
 
 9. Floorplan
 ============
@@ -627,9 +670,10 @@ before which the block is quiet, which is when all of the following hold:
 In an idle block with no traffic, S = P + 2. A packet in progress, LLRs still
 to leave and a pending set load all delay the run, so output backpressure
 delays it but never cuts a burst. Once edge S has passed, the run always
-completes. If ``mbist_start`` falls before S, the request is withdrawn and no
-run starts. The sequencer is idle again at the edge after the one that
-samples ``mbist_start`` low, and ``s_axis_tready`` can rise one edge later.
+completes. If an edge from P+1 to S-1 samples ``mbist_start`` low, the
+request is withdrawn and no run starts. The sequencer is idle again at the
+edge after the one that samples ``mbist_start`` low, and ``s_axis_tready``
+can rise one edge later.
 
 10.4 March sequence
 -------------------
@@ -729,11 +773,15 @@ between them. The pin has no timing arc in the kit's Liberty, and the kit's
 datasheet allows no access on either port one cycle before or after it
 changes. ``A_BIST_EN`` is therefore driven by a collar register that changes
 only with both ports idle at the edges before and after its change (S+2 and
-S+3 when it rises, S+11,780 and S+11,781 when it falls).
+S+3 when it rises, S+11,780 and S+11,781 when it falls). A reset in a run
+clears it at the first edge of reset, when the BIST port may have been
+active at the edge before, and the contents are undefined after a run in any
+case. Every macro input, ``A_BIST_EN`` included, changes only after a rising
+edge of ``clk``, also when reset is asserted.
 
 The functional ``A_MEN`` of every macro is held low from the collar's
 registered hold (edge S+1) until the hold is released (edge S+11,781), and
-while reset is asserted. ``A_BIST_MEN`` is the collar's access register,
+in reset from its first edge on (section 2). ``A_BIST_MEN`` is the collar's access register,
 held low by ``scan_en``. In the directed simulation no access on any of the
 seven macros fell on the edge of a change of ``A_BIST_EN`` or the edge after
 it (161 changes), and no functional ``A_MEN`` was high during a run.

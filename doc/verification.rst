@@ -76,7 +76,7 @@ and the length of a memory test run, which the specification states exactly.
    * - Reset
      - ``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and
        ``mbist_fail`` are low at every edge with ``rst_n`` low.
-       ``s_axis_tready`` and ``m_axis_tvalid`` are also low at the first two
+       ``s_axis_tready`` and ``m_axis_tvalid`` are also low at the first three
        edges after it rises. In ``test_mode`` the synchronizer is bypassed,
        so only the first edge after the rise is checked.
      - interface, section 7
@@ -103,8 +103,8 @@ and the length of a memory test run, which the specification states exactly.
        most 16 cycles in all.
      - interface, section 6.1
    * - Ready drop
-     - A burst whose first symbol follows a packet that changes neither the
-       set nor its centroids is held for at most one cycle.
+     - A burst whose first symbol follows a CTRL or KNOWN packet that leaves
+       the set alone is held for at most one cycle.
      - specification, section 8.3
    * - Input closed for a test
      - From the second edge after the one that first samples
@@ -157,7 +157,7 @@ without progress (21,384 while a memory test request is open), or after
 3. Runs
 =======
 
-The bench has twelve runs, the plusargs entries below in their order. Two
+The bench has twelve runs, the plusargs entries below in their order. Three
 entries hold two cases each, to keep the bench within the twelve runs that
 sign-off allows. Their second case, named in the table by ``then=NAME``,
 starts once the first has passed, after a reset of four cycles and with the
@@ -214,6 +214,16 @@ the table says otherwise.
        ``m_axis_tready`` at 25% to 97%, input gaps inside bursts, and the
        output stopped and started over spans of cycles.
      - R5
+   * - ``then=stall_latency``
+     - A burst accepted with the output stopped, then a shorter one with the
+       output ready from its first symbol (for N = 18 the first burst runs
+       from N to N + 28 symbols; also 32 then 4, 40 and 120 behind longer
+       ones, 512 then 500), the same with the output ready one or two edges
+       late, stalls of 3 to 8 edges after the first LLRs of a long burst
+       followed by bursts of 7 and 26, and a longer burst followed at once
+       by a short one with the output always ready. A wait command holds the
+       stimulus until a given number of output beats has been taken.
+     - R3
    * - ``test=late_select``
      - 64-symbol bursts with 16 guard cycles. The set changes at the start of
        the guard (no hold-off allowed) or in its last cycles (hold-off of at
@@ -521,6 +531,11 @@ request. A copy of the placed netlist was then made with the data input of
   simulation of the flow.
 - No run uses delays from the layout. The memory test at 115 MHz rests on
   static timing in the ``func`` mode.
+- RTL simulation cannot show an SRAM input that changes between clock edges
+  when ``rst_n`` falls. That rests on ``make sram-reset``, which follows the
+  netlist's paths from ``rst_n`` through clear and set arcs to every macro
+  input. That a reset keeps every centroid word but a write in flight
+  (interface, section 3.4) is simulated only without timing.
 
 5. Checks seen to fail
 ======================
@@ -570,6 +585,16 @@ that failed.
    * - Data input of ``u_buf.u_bank_a2.fail_q`` tied low in the netlist
      - gate-level run 16
      - ``mbist_fail`` 0 and the a2 flag clear
+   * - RTL before hold-off rule 3 counted the LLRs still to hand over
+     - ``backpressure`` then ``stall_latency``
+     - burst 1 of 18 symbols, last LLR 50 cycles after its input ended,
+       bound 42 (26 bursts over the bound)
+   * - Rule 3 with the LLR limit alone, at N + 20
+     - ``backpressure`` then ``stall_latency``
+     - a burst of 18 right behind one of 38, last LLR at N + 29
+   * - Rule 3 with the LLR limit at N + 21 (directed stall runs alone)
+     - ``stall_latency``
+     - a burst of 18 behind a stalled one of 46, last LLR at N + 25
 
 The two 64x64 rows were first seen to pass every run, with the scan pulse
 in a run near word 290 and none during a set load. The cases were then
@@ -728,9 +753,10 @@ The cases below are not covered by the bench.
 
 - An error in the same cycle as a STATUS_CLEAR write cannot be made from the
   ports, because both come from different beats of one stream.
-- An address-only packet to an unmapped address, and a packet whose address
-  counts past 0x3FF, are not sent, because the interface document does not
-  state their outcome.
+- An address-only packet to an unmapped address is not sent, because the
+  interface document does not state its outcome.
+- A packet whose address counts past 0x3FF is not sent. It wraps to 0x000
+  and writes CTRL, KNOWN and STATUS_CLEAR (interface, section 2.3).
 - Bursts on a centroid set that was never written are not sent, because their
   LLRs are undefined.
 - Scan shift through the chains is covered by the scan simulation of the
