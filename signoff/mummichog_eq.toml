@@ -129,6 +129,13 @@ says    = "RESET FAIL"
 needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
 
 [[fault]]
+name    = "sram_inputs_raw_reset"
+build   = "bash tests/cases/sram_reset_bad/raw_reset.sh build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v build/flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"
+command = "make sram-reset"
+says    = "SRAM-RESET FAIL"
+needs   = ["$flow/results/ihp-sg13g2/mummichog_eq/base/6_final.v"]
+
+[[fault]]
 name    = "views_scan_flags_swapped"
 build   = "bash tests/cases/check_views_bad/damage.sh flags build/flow/handoff/scan_flags.tsv"
 command = "make check-views CHECK_VIEWS_CORNERS=slow_1p08V_125C"
