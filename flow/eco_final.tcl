@@ -185,6 +185,111 @@ foreach inst $change {
   utl::info FLW 1094 "ECO final: [$inst getName] $old_name -> $target at ([expr {$x / double([$block getDbUnitsPerMicron])}], [expr {$y / double([$block getDbUnitsPerMicron])}]) um"
 }
 
+# ---------------------------------------------------------------- slice registers back on their sites
+# The route step's ECO may upsize a slice register, and its legalization
+# then moves it to the nearest free space: in run r28
+# u_acs_bwd.metric_q[55] became sg13g2_sdfrbpq_2 and moved 22 um and four
+# rows, beyond the slice bar (5 um, 2 rows). Such a register goes back to
+# its site in slice_sites.tsv, in its own master if that fits between the
+# logic cells of the row and otherwise in the drive-1 master of its
+# function. The decap and filler cells on that span make way, and the
+# gaps left on both rows get filler cells of one site.
+proc ::eq_final::row_cells {y x0 x1} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] != $y || [$box xMax] <= $x0 || [$box xMin] >= $x1} { continue }
+    lappend found $inst
+  }
+  return $found
+}
+proc ::eq_final::is_spare {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match sg13g2_decap_* $name] || [string match sg13g2_fill_* $name]}
+}
+proc ::eq_final::fill_gaps {y x0 x1 orient} {
+  set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
+  set step [$fill_master getWidth]
+  set spans {}
+  foreach inst [::eq_final::row_cells $y $x0 $x1] {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+  set made 0
+  for {set x $x0} {$x + $step <= $x1} {incr x $step} {
+    set taken 0
+    foreach span $spans {
+      if {[lindex $span 0] < $x + $step && [lindex $span 1] > $x} { set taken 1; break }
+    }
+    if {$taken} { continue }
+    set fill [odb::dbInst_create [ord::get_db_block] $fill_master eco_final_slicefill_${y}_$x]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+    incr made
+  }
+  return $made
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sites [open $::env(RESULTS_DIR)/slice_sites.tsv]
+gets $sites
+set restored 0
+while {[gets $sites line] >= 0} {
+  lassign [split $line \t] name - - - - x_um y_um orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 1109 "ECO final: slice register $name not found" }
+  set x [expr {round($x_um * $dbu)}]
+  set y [expr {round($y_um * $dbu)}]
+  lassign [$inst getLocation] ox oy
+  if {$ox == $x && $oy == $y} { continue }
+
+  set old [$inst getMaster]
+  set candidates [list $old [[ord::get_db] findMaster [regsub {_[0-9]+$} [$old getName] _1]]]
+  set chosen ""
+  foreach master $candidates {
+    if {$master eq "NULL"} { continue }
+    set fits 1
+    foreach other [::eq_final::row_cells $y $x [expr {$x + [$master getWidth]}]] {
+      if {$other ne $inst && ![::eq_final::is_spare $other]} { set fits 0; break }
+    }
+    if {$fits} { set chosen $master; break }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 1110 "ECO final: no room on the site of slice register $name"
+  }
+
+  set span_low $x
+  set span_high [expr {$x + [$chosen getWidth]}]
+  foreach other [::eq_final::row_cells $y $x $span_high] {
+    if {$other eq $inst} { continue }
+    set box [$other getBBox]
+    set span_low [expr {min($span_low, [$box xMin])}]
+    set span_high [expr {max($span_high, [$box xMax])}]
+    odb::dbInst_destroy $other
+  }
+  set old_width [$old getWidth]
+  set old_orient [$inst getOrient]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} { lappend nets $net }
+  }
+  $inst setPlacementStatus PLACED
+  if {$chosen ne $old && ![$inst swapMaster $chosen]} {
+    utl::error FLW 1111 "ECO final: $name cannot take [$chosen getName]"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set fills [expr {$fills + [::eq_final::fill_gaps $oy $ox [expr {$ox + $old_width}] $old_orient]}]
+  set fills [expr {$fills + [::eq_final::fill_gaps $y $span_low $span_high $orient]}]
+  incr restored
+  utl::info FLW 1112 [format "ECO final: slice register %s from (%.2f, %.2f) back to its site (%.2f, %.2f) um, %s -> %s" \
+                        $name [expr {$ox / double($dbu)}] [expr {$oy / double($dbu)}] $x_um $y_um [$old getName] [$chosen getName]]
+}
+close $sites
+utl::info FLW 1113 "ECO final: $restored slice registers back on their sites"
+
 # clock buffers in front of the early gates, each where a decap cell was
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set decap_master  [[ord::get_db] findMaster sg13g2_decap_8]
@@ -348,7 +453,7 @@ foreach setup_end $setup_ends {
 utl::info FLW 1105 [format "ECO final: %d endpoints under %.2f ns of setup slack, %d nets to buffer" \
                       $setup_count $::eq_final_setup_margin [dict size $setup_nets]]
 
-if {![llength $change] && ![dict size $gates] && ![dict size $setup_nets]} {
+if {![llength $change] && ![dict size $gates] && ![dict size $setup_nets] && !$restored} {
   utl::info FLW 1092 "ECO final: nothing to change"
   exit
 }
@@ -398,7 +503,7 @@ foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 1095 "ECO final: [llength $change] cells changed, $added clock buffers, $setup_added setup buffers, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
+utl::info FLW 1095 "ECO final: [llength $change] cells changed, $restored slice registers moved back, $added clock buffers, $setup_added setup buffers, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_final_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
