@@ -11,7 +11,7 @@ HANDOFF_THREADS ?= 3
 HANDOFF_RUN      = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 KIT_CDL          = $(FLOW_HOME)/platforms/ihp-sg13g2/cdl
 # Run whose database is handed off, named in every view's header
-HANDOFF_LABEL   ?= r27e
+HANDOFF_LABEL   ?= r28
 
 .PHONY: handoff handoff-lef handoff-timing handoff-files check-views views-refresh integration-tables
 
