@@ -505,7 +505,22 @@ foreach net $nets {
 }
 utl::info FLW 1095 "ECO final: [llength $change] cells changed, $restored slice registers moved back, $added clock buffers, $setup_added setup buffers, $fills filler cells, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_final_drc.rpt -droute_end_iter 64 -verbose 1
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_final_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$eco_route_args
+
+# Rerouted nets can break antenna rules (in run r28 one net after the
+# slice register's move). Diodes need free sites, so the fill leaves and
+# returns around each repair, as in the route step's decap pass.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  remove_fillers
+  repair_antennas
+  filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$eco_route_args
+  incr rounds
+}
+utl::info FLW 1114 "ECO final: $rounds antenna repair rounds"
 check_placement -verbose
 if {[check_antennas]} {
   utl::error FLW 1096 "ECO final: antenna violations after the route"
