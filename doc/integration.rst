@@ -84,7 +84,7 @@ The outline and keep-out of the abstract are given below.
 
 .. begin generated: outline
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 ====================================  ===========================================================
 Quantity                              Value
@@ -105,7 +105,7 @@ west and east edges, x on the north edge).
 
 .. begin generated: pins
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 ====================  ======  ====  =====  ======  ==================
 Port                  Dir     Bits  Edge   Layer   Place (um)
@@ -145,7 +145,7 @@ straps and Metal1 rails below them are joined to them inside the block.
 
 .. begin generated: supply
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 =======  ======  ======  =========  ==========  ================
 Pin      Use     Straps  Layer      Width (um)  Strap x (um)
@@ -191,14 +191,14 @@ constraints are based.
 
 .. begin generated: insertion
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 ===============  =============  ===========  =========  ============================
 Corner           Earliest (ns)  Latest (ns)  Mean (ns)  Reference, early / late (ns)
 ===============  =============  ===========  =========  ============================
-slow_1p08V_125C  1.635          3.227        3.061      2.908 / 3.214
-typ_1p20V_25C    1.045          2.089        1.904      1.809 / 2.000
-fast_1p32V_m40C  0.723          1.428        1.268      1.205 / 1.331
+slow_1p08V_125C  1.648          3.353        3.141      2.984 / 3.298
+typ_1p20V_25C    1.051          2.218        1.949      1.852 / 2.047
+fast_1p32V_m40C  0.724          1.534        1.294      1.229 / 1.358
 ===============  =============  ===========  =========  ============================
 
 .. end generated: insertion
@@ -224,7 +224,10 @@ every port in shift at 40.0 ns. In functional mode ``scan_en`` and
 ``test_mode`` are held at 0 by case analysis and ``rst_n`` has a plain bound
 of 8.70 ns, so these inputs are judged in the shift rows only. In shift only
 ``test_mode`` is held (at 1), so a change of ``scan_en`` before and after a
-capture cycle is timed there with the 10.0 ns budget. The numeric
+capture cycle is timed there with the 10.0 ns budget. At the pins, relative
+to ``clk``, ``scan_en`` needs 5.15 ns of setup and 1.96 ns of hold at the
+slow corner, and 1.91 ns and 0.85 ns at the fast corner (the worse of rise
+and fall in the Liberty views of run r28). The numeric
 constraint files give them as plain numbers for each corner, with a comment
 showing the insertion that they assume. The slack of each group against its
 budget follows, from the timing models with the specification's
@@ -232,19 +235,19 @@ uncertainty and without derates.
 
 .. begin generated: budgets
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 ===================  ===========  ===========  ======================  =====================
 Group                Budget (ns)  Period (ns)  Setup slack, slow (ns)  Hold slack, fast (ns)
 ===================  ===========  ===========  ======================  =====================
-west inputs, func    3.50         8.70         +2.558                  +0.362
-west output, func    3.50         8.70         +4.201                  +0.412
-east input, func     4.35         8.70         +0.976                  +0.504
-east outputs, func   4.35         8.70         +2.934                  +0.307
-north input, func    4.35         8.70         +2.618                  +0.349
-north outputs, func  4.35         8.70         +2.174                  +0.238
-every input, shift   10.00        40.00        +23.193                 +0.218
-every output, shift  10.00        40.00        +27.824                 +0.238
+west inputs, func    3.50         8.70         +2.340                  +0.248
+west output, func    3.50         8.70         +4.230                  +0.366
+east input, func     4.35         8.70         +1.354                  +0.263
+east outputs, func   4.35         8.70         +3.072                  +0.272
+north input, func    4.35         8.70         +2.545                  +0.380
+north outputs, func  4.35         8.70         +3.041                  +0.229
+every input, shift   10.00        40.00        +21.292                 +0.248
+every output, shift  10.00        40.00        +28.691                 +0.229
 ===================  ===========  ===========  ======================  =====================
 
 .. end generated: budgets
@@ -285,19 +288,19 @@ and the chain order is in ``scan_chains.tsv``. The chains are listed below.
 
 .. begin generated: chains
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 =====  ==============  ===============  ======  =====================================================  =====================================================
 Chain  In              Out              Length  First register                                         Last register
 =====  ==============  ===============  ======  =====================================================  =====================================================
-0      ``scan_in[0]``  ``scan_out[0]``  649     ``u_buf.g_capture[0].g_macro[0].part_q[10]$_DFF_P_``   ``u_buf.g_capture[0].g_macro[0].part_q[23]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  649     ``u_buf.u_bank_a0.masked_q$_DFF_P_``                   ``u_buf.u_bank_a0.access_q$_DFF_PN0_``
-2      ``scan_in[2]``  ``scan_out[2]``  649     ``u_buf.u_bank_a0.compare_q[7]$_DFF_PN0_``             ``u_bmu_fwd.centroids[268]$_DFF_PN0_``
-3      ``scan_in[3]``  ``scan_out[3]``  649     ``u_buf.alpha_q[38]$_DFF_P_``                          ``u_mbist.address_q[3]$_DFFE_PP_``
-4      ``scan_in[4]``  ``scan_out[4]``  648     ``u_mbist.access_q$_DFFE_PN0P_``                       ``u_mbist.element_q[0]$_SDFFE_PP0P_``
-5      ``scan_in[5]``  ``scan_out[5]``  648     ``smp_q_q[0]$_DFFE_PP_``                               ``u_buf.alpha_q[12]$_DFF_P_``
-6      ``scan_in[6]``  ``scan_out[6]``  648     ``u_buf.g_capture[0].g_macro[2].part_q[145]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[143]$_DFF_P_``
-7      ``scan_in[7]``  ``scan_out[7]``  648     ``u_buf.u_bank_a2.masked_q$_DFF_P_``                   ``u_buf.u_bank_a2.value_q$_DFF_P_``
+0      ``scan_in[0]``  ``scan_out[0]``  652     ``u_buf.g_capture[1].g_macro[0].part_q[9]$_DFF_P_``    ``u_buf.g_capture[0].g_macro[0].part_q[19]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  652     ``u_buf.u_bank_a0.masked_q$_DFF_P_``                   ``u_buf.u_bank_a0.access_q$_DFF_PN0_``
+2      ``scan_in[2]``  ``scan_out[2]``  651     ``u_buf.g_capture[0].g_macro[0].part_q[39]$_DFF_P_``   ``u_bmu_fwd.centroids[88]$_DFF_PN0_``
+3      ``scan_in[3]``  ``scan_out[3]``  651     ``u_bmu_bwd.centroids[269]$_DFF_PN0_``                 ``u_buf.alpha_q[56]$_DFF_P_``
+4      ``scan_in[4]``  ``scan_out[4]``  651     ``u_mbist.address_q[3]$_DFFE_PP_``                     ``u_mbist.address_q[6]$_DFFE_PP_``
+5      ``scan_in[5]``  ``scan_out[5]``  651     ``u_buf.alpha_q[43]$_DFF_P_``                          ``u_buf.alpha_q[46]$_DFF_P_``
+6      ``scan_in[6]``  ``scan_out[6]``  651     ``u_buf.g_capture[0].g_macro[2].part_q[128]$_DFF_P_``  ``u_buf.g_capture[0].g_macro[2].part_q[148]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  651     ``u_buf.u_bank_a2.masked_q$_DFF_P_``                   ``u_buf.u_bank_a2.address_q[4]$_DFF_P_``
 =====  ==============  ===============  ======  =====================================================  =====================================================
 
 .. end generated: chains
@@ -356,18 +359,18 @@ the chain's ``scan_out``.
 
 .. begin generated: flags
 
-Figures of run r27e, generated from its hand-off views (make integration-tables).
+Figures of run r28, generated from its hand-off views (make integration-tables).
 
 ==========================  ===========================  =====  ========  ========================
 Flag                        Macro                        Chain  Position  Shift clocks to scan_out
 ==========================  ===========================  =====  ========  ========================
-``u_buf.u_bank_a0.fail_q``  ``u_buf.u_bank_a0.u_macro``  1      637       11
-``u_buf.u_bank_a1.fail_q``  ``u_buf.u_bank_a1.u_macro``  7      275       372
-``u_buf.u_bank_a2.fail_q``  ``u_buf.u_bank_a2.u_macro``  7      14        633
-``u_buf.u_bank_b0.fail_q``  ``u_buf.u_bank_b0.u_macro``  2      19        629
-``u_buf.u_bank_b1.fail_q``  ``u_buf.u_bank_b1.u_macro``  7      311       336
-``u_buf.u_bank_b2.fail_q``  ``u_buf.u_bank_b2.u_macro``  7      39        608
-``u_cstore.u_sram.fail_q``  ``u_cstore.u_sram.u_macro``  1      332       316
+``u_buf.u_bank_a0.fail_q``  ``u_buf.u_bank_a0.u_macro``  1      641       10
+``u_buf.u_bank_a1.fail_q``  ``u_buf.u_bank_a1.u_macro``  7      278       372
+``u_buf.u_bank_a2.fail_q``  ``u_buf.u_bank_a2.u_macro``  7      12        638
+``u_buf.u_bank_b0.fail_q``  ``u_buf.u_bank_b0.u_macro``  2      24        626
+``u_buf.u_bank_b1.fail_q``  ``u_buf.u_bank_b1.u_macro``  7      310       340
+``u_buf.u_bank_b2.fail_q``  ``u_buf.u_bank_b2.u_macro``  7      38        612
+``u_cstore.u_sram.fail_q``  ``u_cstore.u_sram.u_macro``  2      324       326
 ==========================  ===========================  =====  ========  ========================
 
 .. end generated: flags
