@@ -15,13 +15,13 @@ one per carrier group. Ports, packets and registers are given in the
 Mummichog-EQ interface document, and clocking, reset and floorplan in the
 Mummichog-EQ specification.
 
-The figures below are taken from the hand-off views of run r27e
+The figures below are taken from the hand-off views of run r28
 (``6_final.odb`` of the base flow after ``make eco-final``), the routed
 run of release 2.0 whose views and figures are committed; release 2.0 is
 not yet declared.
 Tables marked as generated are written by ``make integration-tables``
 from the views of the run named in them, and are refreshed with the views
-of each new run. Figures in the text that carry the label r27e are
+of each new run. Figures in the text that carry the label r28 are
 refreshed by hand; those labelled r25 come from the first routed run of
 release 2.0 and were not measured again.
 
@@ -67,8 +67,8 @@ their subcircuits are empty and LVS extracts no device from them. The kit
 has no tap or endcap cells. The netlist without supply pins
 (``mummichog_eq.v``) holds the same cells except the decap cells, which
 have no signal pin. It keeps the antenna diodes, whose pins the SPEF files
-name. In run r27e the supply netlist holds 158,817 instances, 101,035 of
-them decap cells, the netlist without supply pins 57,782, and 28,181
+name. In run r28 the supply netlist holds 158,901 instances, 100,766 of
+them decap cells, the netlist without supply pins 58,135, and 29,307
 fill cells are left out of both.
 
 Each timing model is written in a session with its corner alone, with no
@@ -162,7 +162,7 @@ each crossing of a strap of the same net. TopMetal2 lines over the block follow 
 kit's TM2.bR rule: 5 um between lines where one is wider than 5 um and they
 run side by side for over 50 um.
 
-The static drop inside the block was at most 0.132% on either rail in run r27e, with
+The static drop inside the block was at most 0.168% on either rail in run r28, with
 the supplies applied at the TopMetal1 pins. The drops of the chip grid and
 the block add, so the chip grid's share of the 3% limit is about 2.8%.
 
@@ -209,8 +209,8 @@ much earlier than the chip registers that talk to the block. The four
 instances are alike, so their ``clk`` pins need equal arrival, within the
 skew that the chip allows between two instances' ports. Across all four,
 the chip's tree must balance four sinks of about 3.1 ns of insertion at
-the slow corner (r27e) against its own registers. Inside the block the
-register clock pins spread over 0.77 ns at the slow corner in r27e, all
+the slow corner (r28) against its own registers. Inside the block the
+register clock pins spread over 0.75 ns at the slow corner in r28, all
 within 0.50 ns of their mean, and the port registers lie within 0.42 ns
 of the port registers' mean (sign-off's band is 0.5 ns).
 
@@ -253,11 +253,10 @@ every output, shift  10.00        40.00        +28.691                 +0.229
 .. end generated: budgets
 
 Sign-off times the same budgets on the flat layout with 5% derates. In
-run r27e (after ``make eco-final``) its worst figures were +0.018 ns setup
-(inside the block), +0.316 ns recovery (``rst_n`` to the reset
-synchronizer) and +0.079 ns hold over all corners and modes (removal at
-the reset synchronizer in shift). The models pass the views check on
-every port in r27e (section 11).
+run r28 its worst figures were +0.063 ns setup (inside the block),
++0.249 ns recovery (``rst_n`` to the reset synchronizer), +21.08 ns setup
+from ``scan_en`` in shift and +0.079 ns hold over all corners and modes.
+The models pass the views check on every port in r28 (section 11).
 
 8. Reset
 ========
@@ -353,7 +352,7 @@ A run is used from the chip in these steps:
 A reset during a run ends it and clears the flags. If ``mbist_start`` is
 still high after the reset, a new run starts once the block is quiet.
 
-The flags' places in the chains are listed below, from run r27e's scan map.
+The flags' places in the chains are listed below, from run r28's scan map.
 The shift clocks count the clocks of an unload before the flag appears at
 the chain's ``scan_out``.
 
@@ -422,7 +421,7 @@ Metal5 and the TopMetal1 cover. Last, it compares the instance names and
 masters of both netlists with the database's cells that contain a device,
 by the rule of section 2.
 
-On r27e and r26 every item passed, ``scan_flags`` among them (the seven fail flags
+On r28, r27e and r26 every item passed, ``scan_flags`` among them (the seven fail flags
 where the scan map puts them). On r25 the setup of ``rst_n`` and
 ``test_mode`` failed, 0.48 to 0.90 ns later in the models than on the
 layout: the check read the layout's first path group (a recovery path)
@@ -436,8 +435,8 @@ supply netlist and two fail flags swapped in the scan map make the check
 fail on those four items (``tests/cases/check_views_bad/run.sh``, run on
 r25's views, when the slow setup item failed on the clean views too; not
 run again since). Sign-off's faults plant the same four damages one at a
-time, and on r26 and r27e each made the check fail with the clean check
-passing (faults, 15 of 15). The numeric constraints
+time, and on r26, r27e and r28 each made the check fail with the clean
+check passing (faults, 15 of 15, and 16 of 16 on r28). The numeric constraints
 gave the same slack on every port as the sign-off constraints, within
 0.5 ps, at the slow corner in ``func`` mode. They were not compared in the
 other corners and modes.

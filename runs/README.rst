@@ -80,6 +80,8 @@ r27    6      routed,      57,774       -0.077    -0.077    +0.079    0      0  
               extracted
 r27e   6      routed,      57,775       +0.018    0.000     +0.079    0      0           873,708
               extracted
+r28    6      routed,      58,128       +0.063    0.000     +0.079    0      0           878,278
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock

@@ -7,43 +7,38 @@ burst, and returns two 6-bit min-sum LLRs per symbol. It is built as one flat
 hard macro on IHP SG13G2 at 115 MHz (8.70 ns at the slow corner), with seven
 SRAM macros.
 
-![Layout of run r27e](runs/layout_r27e.png)
+![Layout of run r28](runs/layout_r28.png)
 
-The picture shows the final database of run r27e (after `make eco-final`)
+The picture shows the final database of run r28 (after `make eco-final`)
 on the fixed outline (made by `make layout-image`): SRAM macros in grey,
 the monitor keep-out hatched, the slice-placed state-metric and
 branch-metric registers in red, the memory test's sequencer and collar
 registers in orange, standard cells in blue without fill and decap cells,
 and TopMetal1 straps.
 
-**Status: release 1.1 (run r24) is the signed-off release. Release 2.0,
-which adds a memory built-in self-test of the seven SRAMs (specification
-section 10.2), has a layout that passed sign-off with the release bars (run r27e,
-`signoff run --release` with the committed views and figures: SIGNOFF
-PASS, 32 checks) but is not yet released:** `make signoff` from an empty build folder on
-the release commit and the release record are open (see "What is open").
-Release 1.1 is commit `2616141`, the one that carries
-`runs/release_1_1.rst`; `signoff run --release` ended SIGNOFF PASS on r24
-with its committed views and figures, and every own check passed. Release
-1.0 is commit `40c980c` (run r19).
+**Status: release 1.1 (run r24) is the signed-off release. The present
+design (release 1.1 with the memory built-in self-test of specification
+section 10.2, and the repairs below) is signed off on run r28: `signoff
+run --record` gave SIGNOFF PASS with 31 checks (rebuilt 11 of 11, slack
+42 of 42, faults 16 of 16), and every own check of `make signoff`
+passed.** Release 2.0 is not declared: its release run and record are
+deferred.
 
-Release 2.0's RTL (frozen from `78d8eef`), testbench, constraints and
-flow are on main. Run r27 (`runs/r27_run.rst`) is `make signoff` from an
-empty build folder on commit `0726e7d`, with no change during the run: it
-missed setup by 0.077 ns on one path (a `sg13g2_nand2b_1` driving a
-143 fF wire) and passed every other check and every own check. `make
-eco-final` now mends such a path with a buffer (`3ddd6fa`); run r27e is
-r27's database after that step; that the current scripts make the same
-layout from an empty folder is not yet shown by a run. Sign-off on r27e (`signoff run` with `--record`:
-SIGNOFF FAIL with 30 checks passed, slack 42 of 42 and faults 15 of 15;
-only `rebuilt` failed, since that run began before `make handoff` had
-written r27e's views, and `signoff run --only rebuilt` then passed 11 of
-11 with the committed views; then `signoff run --release`: SIGNOFF PASS,
-32 checks) and every own check passed. The views in
-`views/` and `runs/signoff.csv` are from it (label r27e). Run r26
-(`runs/r26_closure.rst`, SIGNOFF PASS, and `--release` passed on it) came
-from a checkout brought forward during the run and two `make eco-final`
-runs on two commits. The figures in the second table come from r24
+Run r28 (`runs/r28_run.rst`) is `make signoff` from an empty build folder
+on commit `dc838ce`, with three repairs: hold-off rule 3 also counts the
+LLRs not yet handed over (N + 20 beside N + 11 words still to read), so a
+burst behind an output stall meets N + 24; the core reset is asserted at
+the first `clk` edge after `rst_n` falls, so no SRAM input changes
+between edges (`make sram-reset`); and `scan_en` is timed in shift. That
+run's routed check failed one item (a slice register moved 22 um by the
+route step's ECO); `make eco-final` now puts slice registers back on
+their sites and repairs antennas after its route (`119ba30`, `ad402d3`),
+and r28's final stage was made again from its routed database with those
+steps (section 3 of the run record). Sign-off and the own checks above
+are on that database, with commit `d88b657`'s views (label r28), which
+are the ones in `views/`; `runs/signoff.csv` is from that sign-off. That
+a run from an empty folder on the present scripts gives this layout is not
+shown by a run of its own. The figures in the second table come from r24
 unless a row names a later run.
 
 To rebuild release 1.1 or 1.0: `git checkout 2616141` (or `40c980c`) and
@@ -53,22 +48,25 @@ Release 2.0's memory test, as measured:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r27e |
-| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r27e |
+| Clean memory test run | done at the stated cycle, fail low | 11,784 edges from the request in an idle block (102.5 us) | bench `test=mbist_faults`, `make mbist-netlist` on r28 |
+| Injected faults | each macro's flag alone | 7 classes on each of 7 macros raise `mbist_fail` (RTL); the faulty macro's flag alone in a scan unload (final netlist, one fault on each macro) | bench `test=mbist_faults`, `make mbist-netlist` on r28 |
 | Requests during traffic, reset, scan shift | LLRs bit-exact, enable rule held | every case of the bench passes, with the SRAM models' assertions | bench `test=mbist` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r27e |
-| Setup, recovery, func, slow corner | >= 0 | setup +0.018 ns, recovery +0.316 ns (r27 before the setup step: setup -0.077 ns) | r27e, signoff |
-| Hold | >= 0 | +0.081 ns (fast corner); removal at the reset synchronizer in shift +0.079 ns | r27e, signoff |
-| Fanout, slew, load | the kit's limits | electrical 19 of 19 | r27e, signoff |
-| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.828 to 1.176 ns over the register mean | r27e, own routed check |
-| Register clock band | 0.50 ns of the mean (own) | skew 0.77 ns, earliest 0.432 ns before the mean | r27e, own routed check |
-| Input antenna diodes | beside each input's first gate | 35 of 35 gates | r27e, own routed check |
-| Placed cells, utilization | 52% | 57,775 cells, 52.2% routed | r27e, own routed check |
-| Scan | 8 chains, full scan | 5,324 bits shifted through the final netlist | r27e, `make scan-shift` |
-| Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r27e, `make check-views` |
-| Extra DRC decks | 0 markers | not run on r27e; 0 markers on r26's final GDS (4,007 s) | r26f, `make drc-extra` |
-| Power, workload | | 97.42 mW (clock tree 14.98 mW); IR drop 0.132% | r27e, signoff |
-| Power, memory test run | reported | 63.75 mW (SRAMs 48.57 mW), typical corner; static IR drop 0.097% | r26f, `make mbist-power` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% / 100%, 28 of 30, 19 of 20 (every mutant of the new units caught) | sign-off on r28 |
+| Setup, recovery, func, slow corner | >= 0 | setup +0.063 ns, recovery +0.249 ns | r28, signoff |
+| Setup from `scan_en`, shift | >= 0 | +21.08 ns (slow corner) | r28, signoff |
+| Hold | >= 0 | +0.079 ns over both modes and all corners | r28, signoff |
+| Fanout, slew, load | the kit's limits | electrical 19 of 19 | r28, signoff |
+| Both SRAM clock pins on one branch | one net, one arrival | 14 pins, lead 0.730 to 1.187 ns over the register mean | r28, own routed check |
+| Register clock band | 0.50 ns of the mean (own) | skew 0.754 ns, 0 pins beyond | r28, own routed check |
+| Input antenna diodes | beside each input's first gate | 35 of 35 gates | r28, own routed check |
+| Placed cells, utilization | 52% | 58,128 cells, 52.3% routed | r28, own routed check |
+| Scan | 8 chains, full scan | 5,350 bits shifted through the final netlist | r28, `make scan-shift` |
+| SRAM inputs at reset assertion | change only at `clk` edges | no SRAM input reached from `rst_n` through a clear (383 pins on the previous RTL) | r28, `make sram-reset` |
+| Last LLR after an output stall | N + 24 | N + 24 at worst over 72 bursts at BM_W 6, 7 and 8 (N + 32 on the previous RTL) | bench `then=stall_latency` |
+| Hand-off views | models within 2 ps / 25 ps of flat timing | every item passes (`rst_n` and `test_mode` included) | r28, `make check-views` |
+| Extra DRC decks | 0 markers | not run on r28 or r27e; 0 markers on r26's final GDS (4,007 s) | r26f, `make drc-extra` |
+| Power, workload | | 98.25 mW (clock tree 16.37 mW); IR drop 0.168% | r28, signoff |
+| Power, memory test run | reported | 63.75 mW (SRAMs 48.57 mW), typical corner; static IR drop 0.097%; not run on r28 | r26f, `make mbist-power` |
 
 ## Targets and measured results
 
@@ -107,25 +105,25 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 
 ## What is open
 
-- Release 2.0 is not declared. Open are `make signoff` from an empty
-  build folder on the release commit (the current scripts, views and
-  figures; r27 and r27e made them in two steps, r27e from r27's routed
-  database) and the release record. `signoff run --release` passed on
-  r26f (`runs/r26_closure.rst`, section 6) and on r27e
-  (`runs/r27_run.rst`, section 6).
-- `make drc-extra` and `make mbist-power` have not run on r27e (their
+- Release 2.0 is not declared; its release run (`make signoff` from an
+  empty build folder on the release commit, then `signoff run --release`)
+  and release record are deferred.
+- r28's final database was made from its routed database with the new
+  steps of `make eco-final` (run record, section 3); a run from an empty
+  build folder on the present scripts has not been made.
+- `make drc-extra` and `make mbist-power` have not run on r28 (their
   figures are r26f's).
-- Setup is thin: +0.018 ns on r27e (`metric_q[15]`, one start register
-  and stage with r27's miss). The route step's setup repair judges a
-  changed net by its placement estimate, and r27's routed wire was
-  longer; `make eco-final` mends only endpoints under 0.01 ns and stages
-  driven by a gate of drive 1.
-- The route step's ECO judges the delay cell on `rst_n` with the input
-  delay that its SDC carries from the clock-tree stage, 0.28 ns earlier
-  than on the routed tree; `make eco-final` corrects the choice
-  afterwards. The step itself is not yet changed.
-- The planned size of about 32,000 cells is not met (57,775 routed in
-  r27e, 56,227 in r24, at BM_W = 6, the smallest allowed width).
+- Setup margin is thin: +0.063 ns on r28. The route step's setup repair
+  judges a changed net by its placement estimate; `make eco-final` mends
+  only endpoints under 0.01 ns and stages driven by a gate of drive 1.
+- The route step's ECO can still size a slice register up and move it off
+  its site; `make eco-final` puts it back, at drive 1 where the wider cell
+  does not fit.
+- The delay from the core reset register through the clears to the SRAM
+  inputs is not timed by sign-off, which stops at clear arcs;
+  `make sram-reset` judges structure only.
+- The planned size of about 32,000 cells is not met (58,128 routed in
+  r28, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
   memory test's neighbourhood (verification plan, section 7).
 
@@ -155,11 +153,12 @@ Verilator, KLayout and Python 3.
 | `make eco-replay` | the route-step ECO replayed on its saved database, up to the router |
 | `make drc-extra` | one drc run with the kit's extra rule decks, on the release GDS |
 | `make scan-shift`, `make reset-xcheck` | final netlist: shift through every chain, controls known after reset |
+| `make sram-reset` | final netlist: no SRAM input reached from `rst_n` through a register cleared at once |
 | `make mbist-netlist` | final netlist: memory test runs, clean and with a fault on each macro, fail flags unloaded through the chains |
 | `make mbist-power` | sign-off's power and IR drop checks with the activity of a clean memory test run |
 | `make bist-timing` | worst memory test paths per class and corner on the routed design |
 | `make eco-resume` | the route step's ECO run again from its saved database, after a router crash |
-| `make eco-final` | the last scripted ECO on the finished layout (delay cell on `rst_n`, buffers in front of early clock gates), then report and GDS again; part of `make signoff` |
+| `make eco-final` | the last scripted ECO on the finished layout (delay cell on `rst_n`, slice registers back on their sites, buffers in front of early clock gates, setup buffers, antenna repair), then report and GDS again; part of `make signoff` |
 | `make layout-image` | the layout picture (`LAYOUT_ODB`, `LAYOUT_IMAGE`) |
 
 The test command is `make ci`, which `.ci/run` calls.
