@@ -268,11 +268,12 @@ the table says otherwise.
        block, straight after a centroid write, during a burst, during a
        configuration packet and under output backpressure. A request
        withdrawn before its run, ``mbist_start`` dropped during a run,
-       resets during a run with the request held and with it dropped, and
+       resets during a run with the request held and with it dropped,
        ``scan_en`` pulses during a run, in an idle block, during a burst and
-       during a set load (section 4.1). After each run the block is reset
-       and configured, and its bursts are compared with the model. Nine
-       runs complete.
+       during a set load, and resets at a write and at a read of a run,
+       each followed by traffic and a run that must pass (section 4.1).
+       After each run the block is reset and configured, and its bursts are
+       compared with the model. Eleven runs complete.
      - M1, M2, M4
    * - ``test=mbist_faults``
      - 53 memory test runs in an idle block, clean first and last, with one
@@ -356,8 +357,16 @@ cut by ``scan_en``) are compared with the model.
        reset
      - No port is accessed. The set selection is written again, and a
        burst passes.
+   * - Twice: ``mbist_start`` dropped 2,000 cycles into a run, then a
+       2-cycle reset 4,492 cycles after the request (the collars hold a
+       write of word 60 in element 4) and 4,493 cycles after it (a read of
+       word 59), both words taken by the centroid macro too. The sets are
+       written, a burst reads a bank, and a new request follows
+     - The run after the reset passes: no collar compares the read that the
+       reset cut off, whose read data the burst (at the three macros of one
+       bank) and the set loads (at the centroid macro) have replaced.
 
-Nine of these requests end with ``mbist_done``, which the run counts. The
+Eleven of these requests end with ``mbist_done``, which the run counts. The
 run length is checked for the two requests made into an idle block (the
 second and the eighth). It is not checked for a run that starts again after
 a reset, because its start depends on the load of set 0.
@@ -531,6 +540,20 @@ request. A copy of the placed netlist was then made with the data input of
   simulation of the flow.
 - No run uses delays from the layout. The memory test at 115 MHz rests on
   static timing in the ``func`` mode.
+- A collar register that keeps its value through a reset shows only where
+  the stale value reaches ``mbist_fail`` or a macro. For ``access_q`` that
+  needs a reset that cuts a read of a run and a read of the macro before the
+  next run, which the two resets at the end of the ``mbist`` run provide
+  (section 4.1). With the reset of ``compare_q`` or of ``fail_q`` removed
+  from either collar, every bench run passes (seen on copies of the design
+  with the present cases, sign-off's bench check). No port of the RTL
+  shows either: the reset clears ``hold_q`` and ``read_q``, the first edge
+  of the collar's clock after the reset (a run's or a ``scan_en`` pulse's)
+  loads ``compare_q`` from ``read_q`` and ``fail_q`` from ``hold_q`` and
+  so clears both, and ``mbist_fail`` takes the flags only at the end of a
+  run. The stale values could be seen only in a scan unload between the
+  reset and that edge; the RTL ties ``scan_out`` low and has no chains, and
+  the gate-level runs simulate the netlist of the design as it is.
 - RTL simulation cannot show an SRAM input that changes between clock edges
   when ``rst_n`` falls. That rests on ``make sram-reset``, which follows the
   netlist's paths from ``rst_n`` through clear and set arcs to every macro
@@ -595,6 +618,13 @@ that failed.
    * - Rule 3 with the LLR limit at N + 21 (directed stall runs alone)
      - ``stall_latency``
      - a burst of 18 behind a stalled one of 46, last LLR at N + 25
+   * - Reset of ``access_q`` removed from the 512x64 collar
+     - ``mbist``
+     - ``mbist_fail`` 1 at the end of memory test 11 (the run after the
+       reset at a read), expected 0
+   * - Reset of ``access_q`` removed from the 64x64 collar
+     - ``mbist``
+     - ``mbist_fail`` 1 at the end of memory test 11, expected 0
 
 The two 64x64 rows were first seen to pass every run, with the scan pulse
 in a run near word 290 and none during a set load. The cases were then

@@ -1390,6 +1390,27 @@ def run_mbist(channels):
     case.idle(16)
     case.burst()
     case.quiet()
+
+    # reset in a run with mbist_start low at two neighbouring cycles of
+    # element 4 (a write and a read, both at words below 64, which the
+    # centroid macro takes too); a burst then reads the banks and the store
+    # reads the centroid macro, and the next run must pass: a collar that
+    # kept its access register through the reset compares a stale read at
+    # that run's first edges and raises mbist_fail
+    for cycles in (4492, 4493):
+        case.mbist(drop_after=2000)
+        case.arm_reset(RESET_AFTER_CYCLES, cycles, length=2)
+        case.memory_lost()
+        case.segment()
+        case.ready(READY_HIGH)
+        write_all_sets(case)
+        case.write_ctrl(128, centroid_set=1, known=random_known(case))
+        case.idle(16)
+        case.burst()
+        case.quiet()
+        case.mbist()
+        case.mbist_wait()
+        restart_after_test(case)
     return case
 
 
