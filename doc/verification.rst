@@ -361,10 +361,11 @@ cut by ``scan_en``) are compared with the model.
        2-cycle reset 4,492 cycles after the request (the collars hold a
        write of word 60 in element 4) and 4,493 cycles after it (a read of
        word 59), both words taken by the centroid macro too. The sets are
-       written, a burst reads a bank, and a new request follows
+       written, two 128-symbol bursts read both banks, and a new request
+       follows
      - The run after the reset passes: no collar compares the read that the
-       reset cut off, whose read data the burst (at the three macros of one
-       bank) and the set loads (at the centroid macro) have replaced.
+       reset cut off, whose read data the bursts (at the six bank macros)
+       and the set loads (at the centroid macro) have replaced.
 
 Eleven of these requests end with ``mbist_done``, which the run counts. The
 run length is checked for the two requests made into an idle block (the
@@ -542,9 +543,9 @@ request. A copy of the placed netlist was then made with the data input of
   static timing in the ``func`` mode.
 - A collar register that keeps its value through a reset shows only where
   the stale value reaches ``mbist_fail`` or a macro. For ``access_q`` that
-  needs a reset that cuts a read of a run and a read of the macro before the
-  next run, which the two resets at the end of the ``mbist`` run provide
-  (section 4.1). With the reset of ``compare_q`` or of ``fail_q`` removed
+  needs a reset that cuts a read of a run and a read of that macro before
+  the next run, which the two resets at the end of the ``mbist`` run
+  provide for all seven macros (section 4.1). With the reset of ``compare_q`` or of ``fail_q`` removed
   from either collar, every bench run passes (seen on copies of the design
   with the present cases, sign-off's bench check). No port of the RTL
   shows either: the reset clears ``hold_q`` and ``read_q``, the first edge
@@ -618,7 +619,8 @@ that failed.
    * - Rule 3 with the LLR limit at N + 21 (directed stall runs alone)
      - ``stall_latency``
      - a burst of 18 behind a stalled one of 46, last LLR at N + 25
-   * - Reset of ``access_q`` removed from the 512x64 collar
+   * - Reset of ``access_q`` removed from the 512x64 collar, in all six
+       instances and in each one alone
      - ``mbist``
      - ``mbist_fail`` 1 at the end of memory test 11 (the run after the
        reset at a read), expected 0

@@ -1393,10 +1393,11 @@ def run_mbist(channels):
 
     # reset in a run with mbist_start low at two neighbouring cycles of
     # element 4 (a write and a read, both at words below 64, which the
-    # centroid macro takes too); a burst then reads the banks and the store
+    # centroid macro takes too); two bursts then read both banks, the store
     # reads the centroid macro, and the next run must pass: a collar that
     # kept its access register through the reset compares a stale read at
-    # that run's first edges and raises mbist_fail
+    # that run's first edges and raises mbist_fail, once its macro's read
+    # data has changed
     for cycles in (4492, 4493):
         case.mbist(drop_after=2000)
         case.arm_reset(RESET_AFTER_CYCLES, cycles, length=2)
@@ -1405,6 +1406,8 @@ def run_mbist(channels):
         case.ready(READY_HIGH)
         write_all_sets(case)
         case.write_ctrl(128, centroid_set=1, known=random_known(case))
+        case.idle(16)
+        case.burst()
         case.idle(16)
         case.burst()
         case.quiet()
