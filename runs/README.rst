@@ -82,6 +82,8 @@ r27e   6      routed,      57,775       +0.018    0.000     +0.079    0      0  
               extracted
 r28    6      routed,      58,128       +0.063    0.000     +0.079    0      0           878,278
               extracted
+r29    6      routed,      58,128       +0.063    0.000     +0.079    0      0           878,278
+              extracted
 =====  =====  ===========  ===========  ========  ========  ========  =====  ==========  ========
 
 For r05 and r06 the cells, slack and area are those of the repaired clock
@@ -176,7 +178,14 @@ Run r26f is r26's database after ``make eco-final`` (``603cdd2``, then
 is commit ``0726e7d`` from an empty build folder with no change during
 the run; its row is sign-off's reading (SIGNOFF FAIL on one setup path).
 Run r27e is r27's database after ``make eco-final`` with the setup step
-of ``3ddd6fa``; its row is sign-off's reading (``r27_run.rst``).
+of ``3ddd6fa``; its row is sign-off's reading (``r27_run.rst``). Run r28
+is commit ``dc838ce`` from an empty build folder, its final stage made
+again from its routed database with the slice and antenna steps of ``make
+eco-final``; its row is sign-off's reading (SIGNOFF PASS,
+``r28_run.rst``). Run r29 is ``make signoff`` on commit ``40700a6`` from
+an empty build folder, with the bench of ``0eeafb6``; its row is
+sign-off's reading (SIGNOFF PASS), every figure equal to r28's
+(``r29_run.rst``).
 
 The overflow of r03 comes from a trial global route of its placed database,
 made outside the flow's stages. Runs r01 and r02 were not kept past the
@@ -217,5 +226,9 @@ Record                                  Decision
                                         eco-final; runs r26, r26e, r26f (SIGNOFF PASS)
 ``r27_run.rst``                         the flow from an empty build folder on one commit;
                                         setup step in make eco-final; runs r27, r27e
+``r28_run.rst``                         reset at a clock edge, hold-off rule 3, scan_en
+                                        timed in shift; slice step in make eco-final; r28
+``r29_run.rst``                         make signoff from an empty build folder on the
+                                        present scripts; r29 repeats r28
 ``m01_mutant_baseline.rst``             SRAM lane mask decoded with constant selects
 ======================================  ==================================================

@@ -36,10 +36,16 @@ their sites and repairs antennas after its route (`119ba30`, `ad402d3`),
 and r28's final stage was made again from its routed database with those
 steps (section 3 of the run record). Sign-off and the own checks above
 are on that database, with commit `d88b657`'s views (label r28), which
-are the ones in `views/`; `runs/signoff.csv` is from that sign-off. That
-a run from an empty folder on the present scripts gives this layout is not
-shown by a run of its own. The figures in the second table come from r24
-unless a row names a later run.
+are the ones in `views/`; `runs/signoff.csv` is from that sign-off.
+
+Run r29 (`runs/r29_run.rst`) is `make signoff` from an empty build folder
+on the present scripts (commit `40700a6`, with the bench of `0eeafb6`,
+whose `mbist` case also resets the block at a read and at a write of a
+memory test run and then runs the test again). It exited 0 with SIGNOFF
+PASS (31 checks, rebuilt 11 of 11, bench 15 of 15, gatesim 24 of 24) and
+every own check passing, and every figure, view and sign-off record equals
+r28's; the tables' r28 figures hold for r29. The figures in the second
+table come from r24 unless a row names a later run.
 
 To rebuild release 1.1 or 1.0: `git checkout 2616141` (or `40c980c`) and
 `make signoff` in a clean checkout with an empty build folder.
@@ -108,11 +114,8 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
 - Release 2.0 is not declared; its release run (`make signoff` from an
   empty build folder on the release commit, then `signoff run --release`)
   and release record are deferred.
-- r28's final database was made from its routed database with the new
-  steps of `make eco-final` (run record, section 3); a run from an empty
-  build folder on the present scripts has not been made.
-- `make drc-extra` and `make mbist-power` have not run on r28 (their
-  figures are r26f's).
+- `make drc-extra` and `make mbist-power` have not run on r28 or r29
+  (their figures are r26f's).
 - Setup margin is thin: +0.063 ns on r28. The route step's setup repair
   judges a changed net by its placement estimate; `make eco-final` mends
   only endpoints under 0.01 ns and stages driven by a gate of drive 1.
@@ -126,6 +129,9 @@ width. BM_W = 6 is the nearest (run record `runs/r01_first_synthesis.rst`).
   r28, at BM_W = 6, the smallest allowed width).
 - Mutant draws other than sign-off's default leave two survivors in the
   memory test's neighbourhood (verification plan, section 7).
+- The lost reset of a collar's `compare_q` or `fail_q` passes every bench
+  run; no RTL port shows it, only a scan unload between a reset and the
+  collar's next clock edge (verification plan, section 4.5).
 
 ## Tools
 
